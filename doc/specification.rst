@@ -1,0 +1,247 @@
+Newark-RXFE specification
+=========================
+
+Newark-RXFE is the receive front end of a handset modem for satellite-direct (NTN) links. It sits between the receive DFE and the demodulator. Two antennas each deliver 245.76 Msps of 12-bit complex samples carrying up to four carriers. For every carrier the block mixes to baseband, decimates by eight, corrects the carrier's time-varying delay and hands 16-bit complex samples at 30.72 Msps to the demodulator. It is built flat in the ASAP7 kit as one level, ``rxfe``, at 1.1 GHz.
+
+The ports, registers and everything else that a testbench sees are given in :doc:`interface`. This page gives the arithmetic, the timing inside a lane, the memories, clocks and floorplan. The reference model (``model/rxfe_model.py``) follows this page bit for bit.
+
+Data flow
+---------
+
+Each antenna has its own lane. A lane serves its four carriers in turn, one carrier per core cycle, so one input sample takes four cycles. At 1.1 GHz a sample arrives every 4.476 cycles on average, so a lane is idle about one cycle in nine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Stage
+     - Module
+     - Rate per carrier
+     - Work per lane
+   * - Mixer
+     - ``rxfe_mixer``
+     - 245.76 Msps
+     - four NCO contexts, quarter-wave sine table, 12x16 complex multiply
+   * - CIC, decimate by 2
+     - ``rxfe_cic``
+     - 122.88 Msps
+     - third order, states in registers that rotate with the carrier slot
+   * - Halfband 1, decimate by 2
+     - ``rxfe_hb1``
+     - 61.44 Msps
+     - ``HB1_TAPS`` taps, one multiplier per symmetric pair for I and for Q
+   * - Halfband 2, decimate by 2
+     - ``rxfe_hb2``
+     - 30.72 Msps
+     - 15 taps, fixed coefficients, time-shared multiply-accumulate
+   * - Elastic FIFO
+     - ``rxfe_elastic``
+     - 30.72 Msps
+     - one 128x64 macro, 32 samples per carrier
+   * - Resampler
+     - ``rxfe_farrow``
+     - 30.72/(1+r) Msps
+     - cubic Lagrange interpolator in Farrow form, delay accumulator
+   * - Output buffer
+     - ``rxfe_outbuf``
+     - 30.72 Msps
+     - one 128x64 macro per carrier
+   * - Stream
+     - ``rxfe_stream``
+     - 122.88 Msps per stream
+     - round robin over the lane's four buffers
+
+Shared by both lanes are the schedule sequencer (``rxfe_schedule``) with its two memories, the ring node (``rxfe_ring``), the core registers (``rxfe_regs``) and the transit stages (``rxfe_transit``).
+
+Notation
+--------
+
+All arithmetic is on two's complement integers. ``a >>> k`` is an arithmetic shift right, which is division by 2\ :sup:`k` rounded towards minus infinity. ``sat16(x)`` limits x to the range -32768 to 32767. "mod 2\ :sup:`n`" keeps the low n bits, and a field read as signed takes its top bit as the sign. A sample is a pair (I, Q) and every operation on samples is done on I and Q alike, unless stated.
+
+Lane timing
+-----------
+
+Sample *s* of a lane is accepted at edge *t(s)* (see :doc:`interface`). Everything in the lane is keyed to the lane sample index *s*, so the values that leave the block depend only on the samples, the registers and the edges at which epoch loads land, and not on how long the ADC pauses between samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Event for carrier c
+     - Lane samples
+     - Edge
+   * - Mixer update
+     - every sample
+     - *t(s)* + 1 + c
+   * - CIC output
+     - *s* ≡ c (mod 2)
+     - free
+   * - HB1 output
+     - *s* ≡ c (mod 4)
+     - free
+   * - HB2 output
+     - *s* ≡ c + 4 (mod 8)
+     - free
+   * - Resampler slot
+     - *s* ≡ c (mod 4)
+     - *t(s)* + 2
+
+The CIC and halfband outputs are computed at the lane sample given. Their results reach the next stage a fixed number of cycles later, which is free to the implementation as long as every lane sample's work fits in four cycles. The HB2 output of sample *s* must be in the elastic FIFO by edge *t(s + 8)* + 2.
+
+A carrier starts at its sample 0, lane sample *s*\ :sub:`0`, and stops when its enable is cleared (:doc:`interface`). Before its start all of a carrier's states and histories are zero.
+
+Mixer
+-----
+
+Carrier c of a lane has a context of phase P (32 bits, unsigned, in units of 2\ :sup:`-32` cycle), frequency F (48 bits, signed, 2\ :sup:`-48` cycle per input sample) and frequency ramp G (32 bits, signed, 2\ :sup:`-48` cycle per sample per sample).
+
+The sine table has 256 entries, T[k] = round(32767 sin(2π(k + 0.5)/1024)) for k = 0 to 255. For a 10-bit angle a with quadrant q = a[9:8] and index k = a[7:0], SIN(a) is T[k], T[255 - k], -T[k] or -T[255 - k] for q = 0, 1, 2 or 3.
+
+For input sample x = (x\ :sub:`I`, x\ :sub:`Q`) the mixer takes a = P[31:22], S = SIN(a) and C = SIN((a + 256) mod 1024), and gives
+
+* y\ :sub:`I` = (x\ :sub:`I` C + x\ :sub:`Q` S + 4096) >>> 13
+* y\ :sub:`Q` = (x\ :sub:`Q` C - x\ :sub:`I` S + 4096) >>> 13
+
+which always fit in 16 bits (|y| ≤ 11586), so no saturation is needed. The context then updates: P ← (P + F[47:16]) mod 2\ :sup:`32` and F ← (F + G) mod 2\ :sup:`48`, with G sign-extended.
+
+The update of carrier c for sample *s* happens on edge *t(s)* + 1 + c. An epoch load on edge *L* (see :doc:`interface`) is merged with it as follows. If the update is before *L*, it uses the old F and G. If it is on *L*, P is updated with the old F, and F and G take the loaded values instead of F + G. If it is after *L*, it uses the loaded values. At the carrier's sample 0 the context is first taken from ``INIT_PHASE``, ``INIT_FREQ`` and ``INIT_FREQ_RAMP``, so loads before that edge are lost, while a load on that same edge replaces F and G as above.
+
+CIC
+---
+
+The CIC is of third order with a decimation of 2 and a differential delay of 1, so its response is (1 + z\ :sup:`-1`)\ :sup:`3` and its gain is 8. Its registers are 19 bits wide and wrap, which is exact because the output range needs only 19 bits. For every mixer output y of the carrier:
+
+* I1 ← I1 + y, then I2 ← I2 + I1, then I3 ← I3 + I2, each new value feeding the next (mod 2\ :sup:`19`)
+
+and on samples with *s* ≡ c (mod 2), after that:
+
+* D = I3, C1 = D - D', C2 = C1 - C1', C3 = C2 - C2' (mod 2\ :sup:`19`, primes are the values kept from the last output, which then take D, C1 and C2)
+* output u = (C3 + 4) >>> 3, with C3 read as signed, which fits in 16 bits.
+
+Halfbands
+---------
+
+Both halfbands decimate by two. A halfband of T taps (T = 4P - 1) has its centre tap at N = (T - 1)/2, with weight one half, and P symmetric pairs at odd distances 2i + 1 (i = 0 to P - 1) from it, with coefficients H[i] in units of 2\ :sup:`-16`. All other taps are zero. When input u\ :sub:`m` arrives and an output is due, the output is
+
+    v = sat16((2\ :sup:`15` u\ :sub:`m-N` + Σ\ :sub:`i` H[i] (u\ :sub:`m-N+2i+1` + u\ :sub:`m-N-2i-1`) + 2\ :sup:`15`) >>> 16)
+
+where u with a negative index (before the carrier's start) is zero. HB1 has T = ``HB1_TAPS`` (23, 27 or 31; P = 6, 7 or 8) and its coefficients come from ``HB1_COEF``. HB2 has T = 15 (P = 4) and the fixed coefficients 19896, -4532, 1129 and -109. For both, the coefficients sum to exactly unit gain at DC.
+
+HB1 takes the CIC outputs and gives an output on lane samples *s* ≡ c (mod 4). HB2 takes the HB1 outputs and gives an output on lane samples *s* ≡ c + 4 (mod 8).
+
+Halfband histories
+~~~~~~~~~~~~~~~~~~
+
+The histories are kept in the lane's four 64x64 two-port macros, and every history word holds two samples. Between outputs, HB1 has to keep the last 2P - 1 inputs of one phase and P - 1 of the other, 3P - 2 samples in all (19 at T = 27, 22 at T = 31), and HB2 keeps 10. For each output the history of that carrier is read, used with the two new inputs, and written back shifted. At the carrier's start a fill count per carrier and filter is cleared, and history words that have not been written since are read as zero, so no sample from before a reset or a re-enable reaches an output.
+
+The read schedule, with the cycle in which every port is busy, is given in :doc:`halfband`.
+
+Elastic FIFO and resampler
+--------------------------
+
+The HB2 outputs x\ :sub:`w` of a carrier (w = 0, 1, ...) are written into the carrier's 32 places in the lane's elastic FIFO. The resampler context holds the read position ip (an integer), the fraction μ (32 bits, unsigned, in units of 2\ :sup:`-32` sample), the rate R (48 bits, signed, 2\ :sup:`-48` per output) and the rate ramp Q (32 bits, signed, 2\ :sup:`-48` per output per output). At the carrier's start ip = 1, μ = ``INIT_DELAY``, R = ``INIT_RATE`` and Q = ``INIT_RATE_RAMP``, taken on the edge *t(s*\ :sub:`0`\ *)* + 2.
+
+At each resampler slot of the carrier, V is the number of HB2 outputs of the carrier from lane samples up to *s* - 8, and the level is λ = V - ip + 1. If λ is below ``FIFO_LEVEL`` nothing happens. If λ is at least ``FIFO_LEVEL`` but below 4, the window is not there, no output is made and ``FIFO_UNDERFLOW`` is set. Otherwise the slot gives one output from x\ :sub:`ip-1`, x\ :sub:`ip`, x\ :sub:`ip+1` and x\ :sub:`ip+2` (written a, b, c, d) and m = μ[31:16]:
+
+* d3 = -a + 3b - 3c + d
+* d2 = 3a - 6b + 3c
+* d1 = -2a - 3b + 6c - d
+* h2 = d2 + ((d3 m) >>> 16)
+* h1 = d1 + ((h2 m) >>> 16)
+* h0 = 6b + ((h1 m) >>> 16)
+* y = sat16((10923 h0 + 32768) >>> 16)
+
+This is the cubic Lagrange interpolator at b + μ, times six, evaluated by Horner's rule and then divided by six. The context then updates on edge *t(s)* + 2: the sum μ + 2\ :sup:`32` + R[47:16] (R[47:16] read as signed) is split into a carry (0, 1 or 2) and a new μ (its low 32 bits), ip ← ip + carry and R ← (R + Q) mod 2\ :sup:`48`. Epoch loads of R and Q merge with this update as the mixer's loads do, on the same edge *L*.
+
+With a delay rate r = R/2\ :sup:`48`, the mean step is 1 + r, so outputs leave at 30.72/(1 + r) Msps and the level stays within one sample of ``FIFO_LEVEL`` whatever the drift. At 30 ppm a fixed output rate would move the level by about 900 samples a second and overflow 32 places within 20 ms.
+
+An HB2 output that would overwrite a sample still needed (w ≥ ip + 32) is dropped and sets ``FIFO_OVERFLOW``. This only happens with rates far outside the LEO range, and which samples are lost near that point depends on timing, so it is not reproduced by the model.
+
+The delay accumulator, its carry and the read pointer close in one cycle. This path is one 34-bit adder, a 2-bit increment of the pointer and the context mux, and the FIFO macro is placed beside it.
+
+Output
+------
+
+Every resampler output goes into the carrier's output buffer. The stream sends the buffers' samples to the demodulator as given in :doc:`interface`. At a sustained 245.76 Msps on both ADCs, each stream carries 122.88 Msps, one sample in 8.95 cycles, against a capacity of one a cycle.
+
+Epoch schedule
+--------------
+
+The schedule holds 64 segments per carrier in two 256x128 single-port macros, one for the NCO fields and one for the delay fields, at address {carrier, segment}. A word holds F in bits 47:0 and G in bits 79:48 (NCO), or R in bits 47:0 and Q in bits 79:48 (delay); bits 127:80 are written as zero. Both antennas use the same segments, since a carrier's Doppler and delay drift are the same at both.
+
+A strobe sampled on edge *e* reads both macros at the same address on edge *e* + 1. The data is registered at *e* + 2, crosses to the far side of the block in one pipeline stage, and is loaded into both lanes' contexts on edge *L* = *e* + 5, within the six edges that the specification allows. A segment commit that falls on an edge at which a strobe read is due waits for the next edge without one.
+
+Ring crossing
+-------------
+
+The ring node works on ``ring_clk``. It forwards every word with a latency of two edges, posts requests for this node into an asynchronous FIFO with Gray-coded pointers (32 entries, deep enough for a whole segment burst of twelve words and more), and takes answers back through a second such FIFO. The core reads requests, carries them out in the registers, and pushes an answer with the accepted bit for each. The node fills the response slots in order from the answer FIFO.
+
+Each half of the crossing is held in reset while its own reset, or the synchronized copy of the other domain's reset, is asserted. The minimum reset length of 8 ring cycles makes sure that both halves are in reset together. A request that the node has posted, but whose answer is lost because the crossing was reset, is answered as not accepted, since the node's count of open requests is cleared too, and a slot with no open request is answered as not accepted.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.909 ns
+     - everything but the ring node and the ring half of the crossing
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5.0 ns
+     - ring node, ring half of the crossing
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. All other flip-flops are reset synchronously, because the kit's scan flip-flops have no asynchronous reset. In test mode the synchronizers are bypassed, so that the resets come straight from the ports during scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/rxfe_func.sdc``
+     - core 0.909 ns, ring 5.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``constraints/rxfe_shift.sdc``
+     - both 10.0 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Scan has 16 chains, 15 on ``core_clk`` and one on ``ring_clk``. No chain crosses a domain or ends on the first stage of a synchronizer. Register groups that share an enable are clock gated with the kit's integrated clock gate, whose test enable is tied to ``test_mode``. The transit stages have no reset and no clock gate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Wrapper
+   * - ``fakeregfile_64x64``
+     - 8
+     - halfband histories, four per lane
+     - ``rxfe_sram_2p_64x64``
+   * - ``fakeregfile_128x64``
+     - 2
+     - elastic FIFOs, one per lane
+     - ``rxfe_sram_2p_128x64``
+   * - ``fakeregfile_128x64``
+     - 8
+     - output buffers, one per carrier and lane
+     - ``rxfe_sram_2p_128x64``
+   * - ``fakeram_256x128``
+     - 2
+     - schedule, NCO fields and delay fields
+     - ``rxfe_sram_1p_256x128``
+
+The wrappers tie the write mask high, since every write is a whole word. Reads are synchronous, with the data valid after the clock edge that samples the address. The design never reads and writes one address of a two-port macro on one edge, and the project's behavioural models (``macros/``) return X if that happens. The kit's views of these macros are typical only, so every figure that depends on their timing or power is an estimate.

@@ -1,0 +1,53 @@
+Verification
+============
+
+The top-level testbench (``tb/rxfe_tb.sv``) drives ``rxfe`` only through its ports and checks it against :doc:`interface` and :doc:`specification`. It is self-checking and bit-exact against the reference model (``model/rxfe_model.py``) through vector files that the model writes, and it carries its own transaction-level checks for the cases that depend on crossing delays. Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it shows
+   * - ``test=workload``
+     - eight carriers, both ADCs at 245.76 Msps, demodulators always ready, epochs, delay rates up to 30 ppm with ramps; every output bit-exact; prints ``FIGURE carrier_msps``
+   * - ``test=backpressure``
+     - demodulator stalls on both streams, an output buffer filled until it overflows, the flag, and delivery after the stall
+   * - ``test=adc_early``
+     - ADC valids that come too soon are dropped and flagged; the accepted samples stay bit-exact
+   * - ``test=epoch_sweep``
+     - strobes over every slot phase of both lanes, strobes for one carrier on consecutive edges, and a segment commit meeting an epoch
+   * - ``test=ring``
+     - ring words back to back, reads of every register, unmapped addresses, other nodes' words, response slots
+   * - ``test=resets``
+     - each reset alone in mid-traffic, both together, at the minimum length, from a random start, in each cycle of a crossing transfer, and an access in the first cycle after each reset; transit latency through a core reset
+   * - ``test=drift``
+     - the largest delay rate and ramp over a long window, FIFO level bounded and no flag, bit-exact
+   * - ``test=enable``
+     - carriers enabled and disabled in mid-traffic, and zero history after a re-enable
+   * - ``test=segment``
+     - incomplete segments (a reset of either domain in mid-burst) are never committed, and a write lost in a core reset is never answered as accepted
+
+Vector files
+------------
+
+The model writes the vector files of a case into ``tb/vectors/`` (``python3 model/make_vectors.py``). All numbers are hexadecimal, one record a line, without a prefix.
+
+``CASE.cfg``
+    Register writes that the bench sends over the ring, in order, after both resets and before the first stimulus cycle, each as ``AAA DDDD`` (address, data). Every write must be answered as accepted.
+
+``CASE.stim``
+    One 64-bit word a core cycle. The word of cycle k is applied to the inputs before edge k and sampled there. Bits 11:0 ``adc0_q``, 23:12 ``adc0_i``, 24 ``adc0_valid``, 36:25 ``adc1_q``, 48:37 ``adc1_i``, 49 ``adc1_valid``, 51:50 ``epoch_carrier``, 52 ``epoch_strobe``. Higher bits are zero. After the last word all inputs are held low.
+
+``CASE.exp``
+    The expected outputs, each as ``L C IIII QQQQ`` (lane, carrier, 16-bit I and Q). Lines of one lane and carrier are in the order in which that carrier's samples leave the block. The order between carriers is not checked.
+
+``CASE.info``
+    ``outputs N`` (the number of lines in ``CASE.exp``) and ``cycles N`` (the number of stimulus words), for the bench's own bookkeeping.
+
+The first stimulus cycle is the first lane sample (*s* = 0) of both lanes, so the bench must not drive an ADC valid between reset and the end of the configuration. The demodulator is always ready in a vector case. The bench keeps the core clock running after the last stimulus word until every expected output has arrived, or the watchdog fires.
+
+Cases: ``workload``, ``adc_early``, ``epoch_sweep`` and ``drift``.
