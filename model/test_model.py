@@ -1,0 +1,227 @@
+import pytest
+
+from rxfe_model import (HB1_DEFAULT, HB2_COEF, SINE_TABLE, Cic, Halfband, Mixer, ModelError,
+                        Registers, Resampler, Rxfe, interpolate, pack_word, sine, unpack_word)
+
+
+# Sine table
+
+def test_sine_entries():
+    assert len(SINE_TABLE) == 256
+    assert SINE_TABLE[0] == 101
+    assert SINE_TABLE[127] == 23099
+    assert SINE_TABLE[255] == 32767
+
+
+def test_sine_symmetry():
+    for angle in range(1024):
+        assert sine(angle) == -sine((angle + 512) % 1024)
+        assert sine(angle) == sine((511 - angle) % 1024)
+    assert sine(256 + 5) == SINE_TABLE[250]
+    assert sine(768) == -32767
+
+
+# Mixer
+
+def test_mixer_worked_sample():
+    # angle 0: S = T[0] = 101, C = SIN(256) = T[255] = 32767
+    mixer = Mixer(phase=0x0012_3456, freq=0x0001_0000_0000, ramp=0)
+    assert mixer.mix((1000, -500)) == ((32767000 - 50500 + 4096) >> 13,
+                                       (-16383500 - 101000 + 4096) >> 13)
+    assert mixer.mix((1000, -500)) == (3994, -2012)
+
+    # angle 300 is quadrant 1, index 44: S = T[211], C = -T[44]
+    mixer = Mixer(phase=300 << 22, freq=0, ramp=0)
+    s, c = SINE_TABLE[211], -SINE_TABLE[44]
+    assert mixer.mix((-2048, 2047)) == ((-2048 * c + 2047 * s + 4096) >> 13,
+                                        (2047 * c + 2048 * s + 4096) >> 13)
+
+
+def test_mixer_update_wraps():
+    mixer = Mixer(phase=0xFFFF_FFF0, freq=0x0000_0020_1234, ramp=-2)
+    mixer.update()
+    assert mixer.phase == 0x10
+    assert mixer.freq == 0x0000_0020_1232
+    mixer = Mixer(phase=0, freq=1, ramp=-2)
+    mixer.update()
+    assert mixer.freq == (1 << 48) - 1
+
+
+# CIC
+
+def test_cic_step_response():
+    cic = Cic()
+    outputs = []
+    for s in range(8):
+        cic.integrate((1000, -3))
+        if s % 2 == 0:
+            outputs.append(cic.decimate())
+    # partial sums of 1 3 3 1 are 1, 7, 8 at the even samples, then the gain of 8 holds
+    assert outputs == [(125, 0), (875, -3), (1000, -3), (1000, -3)]
+
+
+def test_cic_rounding():
+    for value, expected in ((1, 1), (-1, -1), (3, 3), (-4, -4)):
+        cic = Cic()
+        for s in range(6):
+            cic.integrate((value, 0))
+            if s % 2:
+                last = cic.decimate()
+        assert last[0] == expected
+    cic = Cic()
+    cic.integrate((3, -3))
+    assert cic.decimate() == ((3 + 4) >> 3, (-3 + 4) >> 3)
+
+
+def test_cic_wraps_at_full_scale():
+    cic = Cic()
+    for s in range(4000):
+        cic.integrate((11586, -11586))
+        if s % 2:
+            last = cic.decimate()
+    assert last == (11586, -11586)
+
+
+# Halfbands
+
+def test_coefficients_sum_to_unit_gain():
+    for coefs in list(HB1_DEFAULT.values()) + [HB2_COEF]:
+        assert (1 << 15) + 2 * sum(coefs) == 1 << 16
+
+
+@pytest.mark.parametrize('coefs', [HB1_DEFAULT[23], HB1_DEFAULT[27], HB1_DEFAULT[31], HB2_COEF])
+def test_halfband_impulse_response(coefs):
+    taps = 4 * len(coefs) - 1
+    response = {}
+    for phase in range(2):
+        halfband = Halfband(coefs)
+        for m in range(taps + 2):
+            halfband.push((1 << 16 if m == 0 else 0, 0))
+            if m % 2 == phase:
+                response[m] = halfband.output()[0]
+    # the centre tap of one half saturates, 2^15 at unit input is one above sat16
+    centre = (taps - 1) // 2
+    expected = [0] * (taps + 2)
+    expected[centre] = 32767
+    for i, coef in enumerate(coefs):
+        expected[centre - 2 * i - 1] = coef
+        expected[centre + 2 * i + 1] = coef
+    assert [response[m] for m in range(taps + 2)] == expected
+
+
+def test_halfband_dc_gain():
+    halfband = Halfband(HB1_DEFAULT[27])
+    for _ in range(40):
+        halfband.push((-1234, 5678))
+    assert halfband.output() == (-1234, 5678)
+
+
+# Resampler
+
+def test_resampler_at_zero_fraction():
+    for b in (0, 1, -1, 777, -16384, 16383):
+        assert interpolate(5, b, -9000, 12000, 0) == b
+        assert interpolate(b, b, b, b, 0xFFFF) == b
+
+
+def test_resampler_half_way():
+    # cubic Lagrange at 1/2 on a straight line gives the midpoint
+    assert interpolate(0, 100, 200, 300, 0x8000_0000) == 150
+    assert interpolate(-300, -200, -100, 0, 0x8000_0000) == -150
+
+
+def test_resampler_steps():
+    resampler = Resampler(delay=0x1000_0000, rate=-0x2000_0000 << 16, ramp=0)
+    assert resampler.step() == 0
+    assert (resampler.position, resampler.mu) == (1, 0xF000_0000)
+
+    resampler = Resampler(delay=0xC000_0000, rate=-0x4000_0000 << 16, ramp=0)
+    assert resampler.step() == 1
+    assert (resampler.position, resampler.mu) == (2, 0x8000_0000)
+
+    resampler = Resampler(delay=0xF000_0000, rate=0x2000_0000 << 16, ramp=0)
+    assert resampler.step() == 2
+    assert (resampler.position, resampler.mu) == (3, 0x1000_0000)
+
+
+# Epoch merge
+
+def merge_case(offset):
+    """One carrier-0 load landing `offset` edges after the mixer update of lane sample 20."""
+    writes = [(0x003, 4), (0x020, 0x0000), (0x021, 0x0000), (0x022, 0x0100),
+              (0x01A, 0x000)]
+    writes += [(0x010 + k, word) for k, word in enumerate(
+        [0x0000, 0x0000, 0x0800, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000])]
+    writes += [(0x01B, 1), (0x002, 0x01)]
+    model = Rxfe()
+    model.configure(writes)
+
+    update_edge = 20 * 4 + 1
+    words = []
+    for edge in range(480):
+        strobe = 0 if edge == update_edge + offset - 5 else None
+        words.append(pack_word(adc0=(1000, 0) if edge % 4 == 0 else None, strobe=strobe))
+    result = model.run(words)
+    return result
+
+
+def test_load_merged_on_update_edge():
+    mixer = Mixer(phase=0, freq=1 << 40, ramp=5)
+    mixer.update(load=(3 << 40, 7))
+    assert mixer.phase == 1 << 24
+    assert (mixer.freq, mixer.ramp) == (3 << 40, 7)
+
+    before, on, after = (merge_case(offset) for offset in (-1, 0, 1))
+    assert before.loads[0][0][0] == 80
+    assert on.loads[0][0][0] == 81
+    later = merge_case(100)
+    assert before.outputs != on.outputs
+    assert after.outputs != later.outputs
+
+    # A load on the update edge leaves the same state as one just after it
+    assert on.outputs == after.outputs
+
+
+def test_load_on_resampler_edge():
+    resampler = Resampler(delay=0, rate=1 << 44, ramp=0)
+    resampler.step(load=(0, 3))
+    assert resampler.mu == 1 << 28
+    assert (resampler.rate, resampler.ramp) == (0, 3)
+
+
+# Registers and stimulus
+
+def test_registers():
+    registers = Registers(31)
+    assert registers.read(0x001) == 31
+    assert registers.read(0x00F) == (-8) & 0xFFFF
+    assert not registers.write(0x000, 1)
+    assert not registers.write(0x007, 1)
+    assert not registers.write(0x02A, 1)
+    assert not registers.write(0x01B, 1)
+    assert registers.read(0x004) == 4
+    assert registers.write(0x004, 4)
+    assert registers.read(0x004) == 0
+    assert registers.read(0x003) == 16
+
+
+def test_stimulus_word_round_trip():
+    word = pack_word(adc0=(-2048, 2047), adc1=(5, -6), strobe=3)
+    assert word >> 53 == 0
+    assert unpack_word(word) == ([(True, (-2048, 2047)), (True, (5, -6))], 3)
+    assert unpack_word(pack_word(idle1=(1, 1))) == ([(False, (0, 0)), (False, (1, 1))], None)
+
+
+def test_low_fifo_level_underflows():
+    model = Rxfe()
+    model.configure([(0x003, 2), (0x002, 0x01)])
+    words = [pack_word(adc0=(100, 100) if edge % 4 == 0 else None) for edge in range(400)]
+    with pytest.raises(ModelError, match='underflow'):
+        model.run(words)
+
+
+def test_unwritten_segment_is_refused():
+    model = Rxfe()
+    model.configure([(0x002, 0x01)])
+    with pytest.raises(ModelError, match='never written'):
+        model.run([pack_word(strobe=2)])

@@ -1,0 +1,40 @@
+include = "signoff/rxfe.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/rxfe/1_synth.v"
+odb = "build/rxfe/6_final.odb"
+gds = "build/rxfe/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rxfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxfe_shift.sdc"]
+
+# Macros: the kit's views with our own behavioural models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# Scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their enable and the chains are added after synthesis; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
