@@ -11,6 +11,8 @@
     "rtl/rxfe_sine_table.sv",
     "rtl/rxfe_mixer.sv",
     "rtl/rxfe_cic.sv",
+    "rtl/rxfe_hb_product.sv",
+    "rtl/rxfe_hb_sum.sv",
     "rtl/rxfe_hb1.sv",
     "rtl/rxfe_hb2.sv",
     "rtl/rxfe_halfband.sv",
@@ -31,35 +33,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rxfe_tb",
-    "files": ["tb/rxfe_tb.sv"],
+    "files": [
+      "tb/rxfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
-    "seconds": 40,
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=adc_early",
       "+test=epoch_sweep",
-      "+test=ring +seed=2",
-      "+test=resets +seed=3",
+      "+test=ring +seed=3",
+      "+test=resets +seed=4",
       "+test=drift",
-      "+test=enable +seed=4",
+      "+test=enable",
       "+test=segment +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxfe_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rxfe_func.sdc", "constraints/rxfe_shift.sdc"]},
-  "goal": {"figure": "bench_carrier_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rxfe_func.sdc",
+      "constraints/rxfe_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_carrier_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

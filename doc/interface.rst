@@ -163,7 +163,7 @@ Each reset must be held low for at least 8 ``ring_clk`` cycles (40 ns). This cov
 * A ring request addressed to this node is answered as not accepted if either domain is in reset at any time between the request and its answer (see below).
 * ``ring_out_valid`` is low while the ring node is in reset, and ring words that arrive then are lost.
 
-The first core edge at which the core is out of reset is the third ``core_clk`` edge after ``core_rst_n`` rises. An access in that cycle or later is handled normally. The transit stages have no reset and keep moving through either reset.
+The first core edge at which the core is out of reset is the third ``core_clk`` edge after ``core_rst_n`` rises, and the ring node is out of reset from the third ``ring_clk`` edge after ``ring_rst_n`` rises. An access in that cycle or later is handled normally. The transit stages have no reset and keep moving through either reset.
 
 Transit path
 ------------
@@ -286,7 +286,7 @@ All registers are 16 bits wide and live in the core domain. Unused bits read as 
      - ``HB1_COEF[i]``
      - RW
      - table below
-     - first-halfband coefficient of pair i, signed, for i < (``HB1_TAPS`` + 1)/4; higher i read as 0 and ignore writes
+     - first-halfband coefficient of pair i, signed, for i < (``HB1_TAPS`` + 1)/4; higher i read as 0, and writes to them are accepted without effect
    * - 0x010 + k
      - ``SEG_DATA[k]``
      - RW
@@ -363,13 +363,13 @@ Reads of ``SEG_DATA`` return the staged words. Writes to read-only registers are
 Segment writes
 --------------
 
-A segment is ten 16-bit words: words 0 to 4 are the NCO fields (F bits 47:0 in words 0 to 2, G bits 31:0 in words 3 and 4) and words 5 to 9 the delay fields (R in words 5 to 7, Q in words 8 and 9), low word first. Each ``SEG_DATA`` word has a received flag, set when the word is written. A write to ``SEG_COMMIT`` with all ten flags set writes both schedule memories at ``SEG_ADDR`` in one cycle and is accepted. With any flag clear, nothing is written, ``SEG_REJECTED`` is set and the commit is not accepted. All ten flags are cleared after every commit, accepted or not, by core reset, and by ring reset (through its synchronized copy in the core), so a segment is never written from words of two different bursts.
+A segment is ten 16-bit words: words 0 to 4 are the NCO fields (F bits 47:0 in words 0 to 2, G bits 31:0 in words 3 and 4) and words 5 to 9 the delay fields (R in words 5 to 7, Q in words 8 and 9), low word first. Each ``SEG_DATA`` word has a received flag, set when the word is written. A write to ``SEG_COMMIT`` with all ten flags set writes both schedule memories at ``SEG_ADDR`` in one cycle and is accepted. With any flag clear, nothing is written, ``SEG_REJECTED`` is set and the commit is not accepted. All ten flags are cleared after every commit, accepted or not, and by core reset. A ring reset (through its synchronized copy in the core) clears the flags and the staged words, while ``SEG_ADDR`` keeps its value. So a segment is never written from words of two different bursts.
 
 An epoch read and a commit write meet on the single-port schedule memories when they fall in one cycle. The epoch read goes first and the commit is written in the next cycle in which no epoch read is due. A strobe for the carrier and segment being committed in that cycle therefore loads the old segment.
 
 Carrier enable
 --------------
 
-Setting a carrier's ``ENABLE`` bit starts the carrier at the first lane sample accepted at least two edges after the write takes effect in the core. That sample is the carrier's sample 0: its mixer context is set from ``INIT_PHASE``, ``INIT_FREQ`` and ``INIT_FREQ_RAMP``, its resampler context from ``INIT_DELAY``, ``INIT_RATE`` and ``INIT_RATE_RAMP``, and its CIC, halfband histories, elastic FIFO and output buffer start empty (histories read as zero). Clearing the bit stops the carrier at the next lane sample. Its buffered outputs are discarded, except a sample already shown on ``demN_*``, which stays until it is taken.
+A 0-to-1 change of a carrier's ``ENABLE`` bit starts the carrier at the first lane sample accepted at least two edges after the write takes effect in the core. That sample is the carrier's sample 0: its mixer context is set from ``INIT_PHASE``, ``INIT_FREQ`` and ``INIT_FREQ_RAMP``, its resampler context from ``INIT_DELAY``, ``INIT_RATE`` and ``INIT_RATE_RAMP``, and its CIC, halfband histories, elastic FIFO and output buffer start empty (histories read as zero). Clearing the bit stops the carrier at the next lane sample. Its buffered outputs are discarded, except a sample already shown on ``demN_*``, which stays until it is taken.
 
 Because a ring write reaches the core after an uncertain crossing delay, a testbench that needs to know a carrier's first sample enables it while the ADC is idle.

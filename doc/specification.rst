@@ -132,7 +132,7 @@ HB1 takes the CIC outputs and gives an output on lane samples *s* ≡ c (mod 4).
 Halfband histories
 ~~~~~~~~~~~~~~~~~~
 
-The histories are kept in the lane's four 64x64 two-port macros, and every history word holds two samples. Between outputs, HB1 has to keep the last 2P - 1 inputs of one phase and P - 1 of the other, 3P - 2 samples in all (19 at T = 27, 22 at T = 31), and HB2 keeps 10. For each output the history of that carrier is read, used with the two new inputs, and written back shifted. At the carrier's start a fill count per carrier and filter is cleared, and history words that have not been written since are read as zero, so no sample from before a reset or a re-enable reaches an output.
+The histories are kept in the lane's four 64x64 two-port macros, and every history word holds two samples. Between outputs, HB1 has to keep the last 2P - 1 inputs of one phase and P - 1 of the other, 3P - 2 samples in all (19 at T = 27, 22 at T = 31), and HB2 keeps 10. For each HB1 output the history of that carrier is read, used with the two new inputs and written back shifted. HB2 takes one input per HB1 output and splits its reads and writes between the two HB1 outputs of each HB2 output. At the carrier's start a fill count per carrier and filter is cleared, and history words that have not been written since are read as zero, so no sample from before a reset or a re-enable reaches an output.
 
 The read schedule, with the cycle in which every port is busy, is given in :doc:`halfband`.
 
@@ -174,7 +174,7 @@ A strobe sampled on edge *e* reads both macros at the same address on edge *e* +
 Ring crossing
 -------------
 
-The ring node works on ``ring_clk``. It forwards every word with a latency of two edges, posts requests for this node into an asynchronous FIFO with Gray-coded pointers (32 entries, deep enough for a whole segment burst of twelve words and more), and takes answers back through a second such FIFO. The core reads requests, carries them out in the registers, and pushes an answer with the accepted bit for each. The node fills the response slots in order from the answer FIFO.
+The ring node works on ``ring_clk``. It forwards every word with a latency of two edges, posts requests for this node into an asynchronous FIFO with Gray-coded pointers (32 entries, deep enough for a whole segment burst of twelve words and more), and takes answers back through a second such FIFO of 8 entries. The core takes a request only when an answer entry is free, so a full answer FIFO always holds the answer that the next slot needs at its head. The core carries each request out in the registers and pushes an answer with the accepted bit. The node fills the response slots in order from the answer FIFO.
 
 Each half of the crossing is held in reset while its own reset, or the synchronized copy of the other domain's reset, is asserted. The minimum reset length of 8 ring cycles makes sure that both halves are in reset together. A request that the node has posted, but whose answer is lost because the crossing was reset, is answered as not accepted, since the node's count of open requests is cleared too, and a slot with no open request is answered as not accepted.
 
