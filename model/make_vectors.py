@@ -115,7 +115,7 @@ def stimulus(rng, cycles, times, samples, strobes=None, drops=None):
 
 
 class Case:
-    hb1_taps = 27
+    hb1_taps = 23
 
     def __init__(self, name, seed, cycles, enable):
         self.name = name
@@ -407,7 +407,7 @@ def sweep_coverage(case, result):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--out', default=VECTOR_DIR)
-    parser.add_argument('--hb1-taps', type=int, default=27, choices=sorted(HB1_DEFAULT))
+    parser.add_argument('--hb1-taps', type=int, default=23, choices=sorted(HB1_DEFAULT))
     parser.add_argument('cases', nargs='*',
                         default=['workload', 'adc_early', 'epoch_sweep', 'drift'])
     args = parser.parse_args()

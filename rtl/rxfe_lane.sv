@@ -174,6 +174,7 @@ module rxfe_lane
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .sample_valid   (sample_valid),
+    .carrier_start  (carrier_start),
     .carrier_run    (carrier_run),
     .rs_valid       (rs_valid),
     .rs_carrier     (rs_carrier),

@@ -5,6 +5,7 @@ module rxfe_output (
   input  logic        test_mode,
 
   input  logic        sample_valid,
+  input  logic [3:0]  carrier_start,
   input  logic [3:0]  carrier_run,
 
   input  logic        rs_valid,
@@ -28,9 +29,10 @@ module rxfe_output (
   logic [3:0]       read_enable;
   logic [3:0][31:0] read_data;
 
-  // A stopped carrier loses its buffer at the sample where it is first seen stopped
-  assign discard = {4{sample_valid}} & ~carrier_run;
-  assign resume = {4{sample_valid}} & carrier_run;
+  // A stopped or restarted carrier loses its buffer at the sample where that is seen. A restart
+  // keeps the buffer closed until the next sample, so words of the old run still in flight are dropped.
+  assign discard = {4{sample_valid}} & (~carrier_run | carrier_start);
+  assign resume = {4{sample_valid}} & carrier_run & ~carrier_start;
 
   for (genvar c = 0; c < 4; c++) begin : buffer
     rxfe_outbuf outbuf (

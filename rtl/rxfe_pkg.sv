@@ -1,7 +1,7 @@
 package rxfe_pkg;
 
   // First-halfband length, 23, 27 or 31
-  localparam int HB1_TAPS = 27;
+  localparam int HB1_TAPS = 23;
   localparam int HB1_PAIRS = (HB1_TAPS + 1) / 4;
 
   localparam int HB2_TAPS = 15;

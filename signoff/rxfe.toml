@@ -2,8 +2,11 @@ include = "signoff/rxfe.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+netlist_dir = "rxfe"
+
 [files]
-synth = "build/rxfe/1_synth.v"
+synth = "build/$netlist_dir/1_synth.v"
 odb = "build/rxfe/6_final.odb"
 gds = "build/rxfe/6_final.gds"
 
