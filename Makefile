@@ -3,29 +3,42 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
-.PHONY: help ci vectors model-test bench mutants fourstate early check-floorplan
+.PHONY: help ci vectors model-test bench mutants fourstate check-floorplan scan-shift
 
 help:
-	@echo "make ci          checks that run on every landing"
-	@echo "make vectors     regenerate tb/vectors from the reference model"
-	@echo "make bench       signoff lock, design and bench groups"
-	@echo "make place       synthesis and the flow through placement"
+	@echo "make ci              the checks that run on every landing"
+	@echo "make vectors         regenerate tb/vectors from the reference model"
+	@echo "make bench           signoff lock, design and bench groups"
+	@echo "make mutants         signoff coverage and mutants"
+	@echo "make fourstate       four-state reset simulation in Icarus"
+	@echo "make synth | floorplan | pdn | place | picture   the flow, stage by stage"
+	@echo "make check-floorplan floorplan and scan check on the placed database, and its failing cases"
+	@echo "make scan-shift      shift a pattern through every chain of the placed netlist"
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 vectors:
 	python3 model/make_vectors.py
 
 model-test:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
 
 fourstate:
 	bash scripts/fourstate.sh
+	! bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv > build/fourstate/bad_case.log
 
-ci: model-test bench fourstate
+check-floorplan:
+	$(MAKE) -f tests/cases/scan_floorplan.mk check-floorplan case-layout case-settings
+
+scan-shift:
+	$(MAKE) -f tests/cases/scan_floorplan.mk scan-shift-sim case-chain-cut
+
+ci:
+	bash scripts/ci.sh

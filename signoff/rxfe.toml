@@ -19,6 +19,18 @@ sdc = ["constraints/rxfe_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxfe_shift.sdc"]
 
+# Ports: drive and load of the SDCs, and the scan-shift budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.365]
+
 # Macros: the kit's views with our own behavioural models
 [[macro]]
 name = "fakeregfile_64x64"

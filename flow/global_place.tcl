@@ -1,0 +1,25 @@
+# rxfe global placement and scan stitching
+
+source flow/common.tcl
+read_db $build/3_pdn.odb
+read_constraints
+set_layer_parasitics
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG*}
+
+# Global placement
+# Timing-driven reweighting runs a virtual repair of all 150,000 cells in every round, which took
+# over half an hour here, so placement is wirelength driven and the repair stages follow.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+
+# Scan chains by location
+source flow/scan_stitch.tcl
+read_constraints
+
+# Checks
+global_connect
+check_supplies
+estimate_parasitics -placement
+check_constraints
+report_stage_timing global_place
+
+write_db $build/4_1_global_place.odb

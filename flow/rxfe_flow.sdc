@@ -1,0 +1,17 @@
+# rxfe constraints for the implementation flow (ps, fF)
+
+create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+# Scan enable stays free so that placement repairs the shift paths as well.
+# Test mode is held low because its reset bypass would put every register's
+# reset under the port's asynchronous bound.
+set_case_analysis 0 [get_ports test_mode]
+
+set scan_budget 300
+set ring_scan_budget 2500
+set reset_bound 909
+source constraints/rxfe_interface.sdc
+
+set_input_delay {*}$core_edge -max 300 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

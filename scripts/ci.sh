@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Runs every landing check in turn, keeps going after a failure, and ends with a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# A check that must fail on its bad input
+expect_failure() {
+  ! "$@"
+}
+
+signoff_ok() {
+  local log=$1
+  shift
+  signoff run signoff/rxfe.toml "$@" 2>&1 | tee "$log"
+  local verdict
+  verdict=$(tail -1 "$log")
+  [[ $verdict == "SIGNOFF PARTIAL"* || $verdict == "SIGNOFF PASS"* || $verdict == "SIGNOFF OPEN"* ]]
+}
+
+mkdir -p build/ci
+threads=${CI_THREADS:-12}
+
+step "model tests" python3 -m pytest -q -p no:cacheprovider model/test_model.py
+step "vectors up to date" bash -c 'python3 model/make_vectors.py --out build/ci/vectors > /dev/null && diff -r -q tb/vectors build/ci/vectors'
+step "signoff lock, design, bench" signoff_ok build/ci/bench.log -j "$threads" --only lock,design,bench --out build/signoff/ci_bench
+step "signoff coverage, mutants" signoff_ok build/ci/mutants.log -j "$threads" --only coverage,mutants --out build/signoff/ci_mutants
+step "four-state reset simulation" bash scripts/fourstate.sh
+step "four-state check fails on its bad case" expect_failure bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv
+step "flow through placement" make place
+step "signoff early on the placed database" signoff_ok build/ci/early.log -j "$threads" --early build/rxfe/4_place.odb --out build/signoff/ci_early
+step "floorplan and scan check" make check-floorplan
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
