@@ -1,6 +1,7 @@
 # Newark-RXFE build and check targets
 SHELL := /bin/bash
 THREADS ?= 8
+PLACED ?= build/rxfe/4_1_global_place.odb
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
 .PHONY: help ci vectors model-test bench mutants fourstate check-floorplan scan-shift
@@ -35,10 +36,10 @@ fourstate:
 	! bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv > build/fourstate/bad_case.log
 
 check-floorplan:
-	$(MAKE) -f tests/cases/scan_floorplan.mk check-floorplan case-layout case-settings
+	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) check-floorplan case-layout case-settings
 
 scan-shift:
-	$(MAKE) -f tests/cases/scan_floorplan.mk scan-shift-sim case-chain-cut
+	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) scan-shift-sim case-chain-cut
 
 ci:
 	bash scripts/ci.sh

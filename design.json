@@ -76,7 +76,10 @@
       "+test=resets +seed=4",
       "+test=drift",
       "+test=enable",
-      "+test=segment +seed=5"
+      "+test=segment +seed=5",
+      "+test=rounding",
+      "+test=cadence",
+      "+test=stream +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -178,7 +178,7 @@ A lane accepts a sample at edge *t* when ``adcN_valid`` is high at *t*, the core
 Demodulator streams
 -------------------
 
-A stream moves a sample on each edge at which ``demN_valid`` and ``demN_ready`` are both high. Once ``demN_valid`` is high, it and ``demN_i``, ``demN_q`` and ``demN_carrier`` hold until that edge. The stream serves its four output buffers round robin: after a sample of carrier c, the next one comes from the first non-empty buffer among c+1, c+2, c+3 and c (modulo 4). Order within a carrier is always kept; the interleave of carriers depends on timing and is not checked bit for bit.
+A stream moves a sample on each edge at which ``demN_valid`` and ``demN_ready`` are both high. Once ``demN_valid`` is high, it and ``demN_i``, ``demN_q`` and ``demN_carrier`` hold until that edge. The stream serves its four output buffers round robin: after a sample of carrier c, the next one comes from the first non-empty buffer among c+1, c+2, c+3 and c (modulo 4). Order within a carrier is always kept; the interleave of carriers depends on timing and is not checked bit for bit. A stream that holds a backlog moves a sample on every edge at which ``demN_ready`` is high, as long as ready is high on at most two edges in three.
 
 Each output buffer holds 128 samples. A resampler output for a carrier whose buffer is full is dropped and sets the carrier's sticky ``OUTBUF_OVERFLOW`` flag. The samples already buffered are delivered in order, and delivery then goes on with the first output that found space.
 

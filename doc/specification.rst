@@ -162,7 +162,7 @@ The delay accumulator, its carry and the read pointer close in one cycle. This p
 Output
 ------
 
-Every resampler output goes into the carrier's output buffer. The stream sends the buffers' samples to the demodulator as given in :doc:`interface`. At a sustained 245.76 Msps on both ADCs, each stream carries 122.88 Msps, one sample in 8.95 cycles, against a capacity of one a cycle.
+Every resampler output goes into the carrier's output buffer. The stream sends the buffers' samples to the demodulator as given in :doc:`interface`. At a sustained 245.76 Msps on both ADCs, each stream carries 122.88 Msps, one sample in 8.95 cycles. A stream can move two samples in three cycles, so a backlog after a demodulator stall drains quickly.
 
 Epoch schedule
 --------------

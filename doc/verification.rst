@@ -30,6 +30,12 @@ Runs
      - carriers enabled and disabled in mid-traffic, and zero history after a re-enable
    * - ``test=segment``
      - incomplete segments (a reset of either domain in mid-burst) are never committed, and a write lost in a core reset is never answered as accepted
+   * - ``test=rounding``
+     - HB1 pairs programmed to +1 and -1 with large slow tones, so that HB1 sums sit next to a rounding step; every output bit-exact
+   * - ``test=cadence``
+     - lane samples every four edges, ``FIFO_LEVEL`` at 16, 4 and 27, dense epochs; every output bit-exact
+   * - ``test=stream``
+     - stalls released under ready patterns with at most two ready edges in three, where every ready edge must move a sample; a carrier disabled during a stall, next in line or shown
 
 Vector files
 ------------
@@ -50,4 +56,4 @@ The model writes the vector files of a case into ``tb/vectors/`` (``python3 mode
 
 The first stimulus cycle is the first lane sample (*s* = 0) of both lanes, so the bench must not drive an ADC valid between reset and the end of the configuration. The demodulator is always ready in a vector case. The bench keeps the core clock running after the last stimulus word until every expected output has arrived, or the watchdog fires.
 
-Cases: ``workload``, ``adc_early``, ``epoch_sweep`` and ``drift``.
+Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``cadence_16``, ``cadence_4`` and ``cadence_27``. They are generated files: ``model/make_vectors.py`` rewrites them all, and CI checks that they equal what it writes.

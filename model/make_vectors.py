@@ -116,6 +116,7 @@ def stimulus(rng, cycles, times, samples, strobes=None, drops=None):
 
 class Case:
     hb1_taps = 23
+    power_checked = True
 
     def __init__(self, name, seed, cycles, enable):
         self.name = name
@@ -284,6 +285,67 @@ def drift():
     return case, words, times, None
 
 
+def cadence_times(rng, cycles, gap_chance):
+    """Lane samples every 4 edges, now and then 5 to 7, ending on a multiple of 8 samples."""
+    times = [0]
+    while True:
+        gap = int(rng.choice([5, 6, 7])) if rng.random() < gap_chance else 4
+        if times[-1] + gap >= cycles:
+            break
+        times.append(times[-1] + gap)
+    return times[:len(times) - len(times) % 8]
+
+
+def cadence(name, seed, fifo_level):
+    """Lane samples at the fastest cadence, where HB2 words reach the elastic FIFO latest before their slot."""
+    case = Case(name, seed=seed, cycles=5600, enable=0xFF)
+    rng = case.rng
+    rates = [rate_word(r) for r in (2.5e-3, -1.5e-3, 0.6e-3, -3.0e-3)]
+    rate_ramps = [int(rng.integers(-(1 << 22), 1 << 22)) for _ in range(CARRIERS)]
+    case.program_carriers(rates, rate_ramps, [0] * CARRIERS)
+    if fifo_level != FIFO_LEVEL_RESET:
+        case.writes.append((0x003, fifo_level))
+
+    # Loads that swing R by a few tenths of a percent, so a slot taken one place late shows
+    edge = int(rng.integers(300, 400))
+    while edge < case.cycles - 300:
+        carrier = int(rng.integers(CARRIERS))
+        sign = 1 if len(case.segments[carrier]) % 2 else -1
+        case.add_segment(carrier, frequency_word(case.offsets[carrier]),
+                         int(rng.integers(-(1 << 19), 1 << 19)),
+                         sign * int(rng.integers(1 << 38, 1 << 40)),
+                         int(rng.integers(-(1 << 22), 1 << 22)))
+        case.strobes[edge] = carrier
+        edge += int(rng.integers(40, 160))
+
+    times = [cadence_times(rng, case.cycles - 40, 0.0), cadence_times(rng, case.cycles - 40, 0.05)]
+    samples = case.signals([len(t) for t in times])
+    words = stimulus(rng, case.cycles, times, samples, case.strobes)
+    return case, words, times, None
+
+
+def rounding():
+    """Slow tones and HB1 pairs of +1 and -1, so that HB1 sums sit near a rounding step."""
+    case = Case('rounding', seed=6606, cycles=11000, enable=0xFF)
+    case.power_checked = False
+    rng = case.rng
+    case.offsets = [60e3, -110e3, 170e3, -230e3]
+    rates = [rate_word(r) for r in (14.0e-6, -22.0e-6, 5.0e-6, -9.0e-6)]
+    case.program_carriers(rates, [0] * CARRIERS, [0] * CARRIERS)
+    for i in range(len(HB1_DEFAULT[case.hb1_taps])):
+        case.writes.append((0x008 + i, (1 if i % 2 == 0 else -1) & 0xFFFF))
+
+    # A constant input with one LSB of noise gives each carrier a large slow tone
+    times = [accumulator_times(case.cycles, 3000), accumulator_times(case.cycles, 15000)]
+    levels = [(1900, -1100), (-1500, 1700)]
+    samples = []
+    for lane in range(LANES):
+        noise = rng.integers(-1, 2, size=(len(times[lane]), 2))
+        samples.append([(levels[lane][0] + int(n[0]), levels[lane][1] + int(n[1])) for n in noise])
+    words = stimulus(rng, case.cycles, times, samples)
+    return case, words, times, None
+
+
 def sweep_items(case, times, carrier, load_edge, output_slots):
     """Coverage items that a load on `load_edge` gives for one carrier."""
     items = set()
@@ -409,13 +471,17 @@ def main():
     parser.add_argument('--out', default=VECTOR_DIR)
     parser.add_argument('--hb1-taps', type=int, default=23, choices=sorted(HB1_DEFAULT))
     parser.add_argument('cases', nargs='*',
-                        default=['workload', 'adc_early', 'epoch_sweep', 'drift'])
+                        default=['workload', 'adc_early', 'epoch_sweep', 'drift', 'rounding',
+                                 'cadence_16', 'cadence_4', 'cadence_27'])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     Case.hb1_taps = args.hb1_taps
 
     builders = {'workload': workload, 'adc_early': adc_early, 'epoch_sweep': epoch_sweep,
-                'drift': drift}
+                'drift': drift, 'rounding': rounding,
+                'cadence_16': lambda: cadence('cadence_16', 7707, 16),
+                'cadence_4': lambda: cadence('cadence_4', 7708, 4),
+                'cadence_27': lambda: cadence('cadence_27', 7709, 27)}
     for name in args.cases:
         case, words, times, drops = builders[name]()
         model, result = case.simulate(words)
@@ -439,7 +505,10 @@ def main():
                     if len(result.carrier_outputs(lane, carrier)) < 1100:
                         raise ModelError('workload: fewer than 1100 outputs on a carrier')
 
-        check_power(case, result, tolerance=1.0)
+        if case.power_checked:
+            check_power(case, result, tolerance=1.0)
+        else:
+            list(case.report(result))
         case.write(args.out, words, result)
     return 0
 

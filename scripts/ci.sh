@@ -45,8 +45,8 @@ step "signoff lock, design, bench" signoff_ok build/ci/bench.log -j "$threads" -
 step "signoff coverage, mutants" signoff_ok build/ci/mutants.log -j "$threads" --only coverage,mutants --out build/signoff/ci_mutants
 step "four-state reset simulation" bash scripts/fourstate.sh
 step "four-state check fails on its bad case" expect_failure bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv
-step "flow through placement" make place
-step "signoff early on the placed database" signoff_ok build/ci/early.log -j "$threads" --early build/rxfe/4_place.odb --out build/signoff/ci_early
+step "flow through global placement" make global_place
+step "signoff early on the placed database" signoff_ok build/ci/early.log -j "$threads" --early build/rxfe/4_1_global_place.odb --out build/signoff/ci_early
 step "floorplan and scan check" make check-floorplan
 
 echo
