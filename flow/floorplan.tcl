@@ -14,13 +14,13 @@ set site_width 0.054
 set row_height 0.270
 
 # Outline
-# Derived from the first synthesis of the full RTL: 17,382 um2 of cells and
-# 7,491 um2 of macros at 52% utilization give 47,833 um2, laid out 1.6 to 1 as
-# 641 rows by 5,130 sites. The south-to-north macro stack (schedule 84 um, band
-# 20 um, 128x64 row 33.6 um) needs 137.6 um of the 173.07 um. A netlist that
-# moves the start utilization out of 47 to 57% needs a new outline.
-set core_width 277.020
-set core_height 173.070
+# Derived from the synthesis at HB1_TAPS = 23: 16,373 um2 of cells and 7,491 um2
+# of macros at 52% utilization give 45,892 um2, laid out 1.6 to 1 as 627 rows by
+# 5,016 sites. The south-to-north macro stack (schedule 84 um, band 20 um,
+# 128x64 row 33.6 um) needs 137.6 um of the 169.29 um. A netlist that moves the
+# start utilization out of 47 to 57% needs a new outline.
+set core_width 270.864
+set core_height 169.290
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -201,7 +201,9 @@ proc put_pins {ports edge from to} {
       west  { set location [list 0 $along] }
       east  { set location [list $die_width $along] }
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.024 0.192} -force_to_die_boundary
+    # M5 runs upright on the south and north edges, M4 across on the west and east edges
+    set size [expr {$edge in {south north} ? {0.024 0.192} : {0.192 0.024}}]
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr i
   }
 }

@@ -4,7 +4,12 @@ source flow/common.tcl
 read_db $build/3_pdn.odb
 read_constraints
 set_layer_parasitics
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG*}
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB*}
+
+# Synthesis buffers
+# ABC buffers wide fanouts as long chains of BUFx2 and HB1 delay cells, 15 deep on some
+# multiplier inputs. They are all taken out here and repair_design builds real trees.
+remove_buffers
 
 # Global placement
 # Timing-driven reweighting runs a virtual repair of all 150,000 cells in every round, which took

@@ -4,7 +4,13 @@ source flow/common.tcl
 read_db $build/4_1_global_place.odb
 read_constraints
 set_layer_parasitics
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG*}
+# Delay cells are kept for hold repair after the clock tree
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB*}
+
+# Port buffers
+# test_mode is under case analysis in the flow SDC, which buffer_ports skips
+buffer_ports -inputs -outputs
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # Electrical repair
 estimate_parasitics -placement

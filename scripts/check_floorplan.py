@@ -84,6 +84,15 @@ def macro_checks(block):
     row_x, row_y = rows[0].getOrigin() if rows else (core.xMin(), core.yMin())
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     placement, spacing, grid = [], [], []
+    row_boxes = [row.getBBox() for row in rows]
+
+    # A gap counts as a channel only if cells can stand in it: it is at least a site wide and a
+    # row reaches into it (tapcell cuts the rows inside its halo around each macro)
+    def takes_cells(x0, y0, x1, y1):
+        if min(x1 - x0, y1 - y0) < site_width:
+            return False
+        return any(box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0
+                   for box in row_boxes)
 
     for macro in macros:
         name = macro.getName()
@@ -93,15 +102,15 @@ def macro_checks(block):
         if macro.getOrient() not in MACRO_ORIENTATIONS:
             placement.append(f"{name} has orientation {macro.getOrient()}, not R0 or MY")
         edges = {
-            "west": box.xMin() - core.xMin(),
-            "east": core.xMax() - box.xMax(),
-            "south": box.yMin() - core.yMin(),
-            "north": core.yMax() - box.yMax(),
+            "west": (box.xMin() - core.xMin(), (core.xMin(), box.yMin(), box.xMin(), box.yMax())),
+            "east": (core.xMax() - box.xMax(), (box.xMax(), box.yMin(), core.xMax(), box.yMax())),
+            "south": (box.yMin() - core.yMin(), (box.xMin(), core.yMin(), box.xMax(), box.yMin())),
+            "north": (core.yMax() - box.yMax(), (box.xMin(), box.yMax(), box.xMax(), core.yMax())),
         }
-        for side, gap in edges.items():
+        for side, (gap, strip) in edges.items():
             if gap < 0:
                 spacing.append(f"{name} crosses the {side} core edge by {-gap / unit:.3f} um")
-            elif 0 < gap < channel:
+            elif 0 < gap < channel and takes_cells(*strip):
                 spacing.append(f"{name} leaves {gap / unit:.3f} um to the {side} core edge")
         if (box.xMin() - row_x) % site_width or (box.yMin() - row_y) % row_height:
             grid.append(f"{name} at ({box.xMin() / unit:.3f}, {box.yMin() / unit:.3f}) is off the "
@@ -119,7 +128,9 @@ def macro_checks(block):
                 spacing.append(f"{pair} overlap")
             elif dx < 0 or dy < 0:
                 gap = max(dx, dy)
-                if 0 < gap < channel:
+                strip = (min(a.xMax(), b.xMax()), max(a.yMin(), b.yMin()), max(a.xMin(), b.xMin()), min(a.yMax(), b.yMax())) \
+                    if dy < 0 else (max(a.xMin(), b.xMin()), min(a.yMax(), b.yMax()), min(a.xMax(), b.xMax()), max(a.yMin(), b.yMin()))
+                if 0 < gap < channel and takes_cells(*strip):
                     spacing.append(f"{pair} leave a {gap / unit:.3f} um channel")
             elif 0 < max(dx, dy) < channel:
                 spacing.append(f"{pair} leave a {max(dx, dy) / unit:.3f} um corner channel")

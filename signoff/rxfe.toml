@@ -31,6 +31,12 @@ modes = ["shift"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.365]
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
 # Macros: the kit's views with our own behavioural models
 [[macro]]
 name = "fakeregfile_64x64"

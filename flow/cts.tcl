@@ -1,0 +1,191 @@
+# rxfe clock tree: one register tree per clock, macros hung on its leaves
+
+source flow/common.tcl
+read_db $build/4_place.odb
+read_constraints
+set_layer_parasitics
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* TAPCELL* FILLER* DECAP*}
+set block [ord::get_db_block]
+
+# Macro clock pins
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the flops. We take their clock pins off before the tree is built
+# and hang them on the register tree of their own clock afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name {clk rclk wclk} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Register tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Macros on the leaves
+# Each macro gets a leaf buffer of its own, a sibling of the leaf buffer
+# nearest to its clock pins. Hung straight on that leaf, the 25 fF pins and
+# their wire made the macro 60 ps later than the mean register.
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|HB|CLKBUF)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Tree buffers below this net that drive something other than tree buffers
+proc leaf_buffers {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_tree_buffer $inst]} continue
+      set below [output_net $inst]
+      if {$below eq "NULL"} continue
+      lappend pending $below
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal] && ![is_tree_buffer [$load getInst]]} {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+array unset macro_loads
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set parent $root
+  set best_distance 0
+  foreach leaf [leaf_buffers $root] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$parent eq $root || $distance < $best_distance} {
+      set parent [[$leaf findITerm A] getNet]
+      set best_distance $distance
+    }
+  }
+  $iterm connect $parent
+  set inst [$iterm getInst]
+  if {$parent eq $root} {
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] stays on [$root getName], which has no tree"
+    continue
+  }
+  lappend macro_loads([$inst getName],[$parent getName]) [list $iterm $x $y]
+}
+
+set count 0
+set macro_buffers {}
+foreach key [lsort [array names macro_loads]] {
+  lassign [split $key ,] macro net_name
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $macro_loads($key) {
+    lassign $load iterm x y
+    lappend pins $macro/[[$iterm getMTerm] getName]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {$sum_x / double([llength $pins] * $dbu)}] [expr {$sum_y / double([llength $pins] * $dbu)}]]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_name -load_pins $pins -location $location \
+    -buffer_name macro_clkbuf_$count -net_name macro_clknet_$count
+  set macro_iterm [lindex $macro_loads($key) 0 0]
+  set buffer [net_driver [$macro_iterm getNet]]
+  puts "cts: [join $pins { }] on [$buffer getName] below $net_name"
+  lappend macro_buffers $buffer [lindex $pins 0]
+  incr count
+}
+
+# Macro leaf level
+# With 50 fF of clock pins the macro leaf is slower than a register leaf.
+# One that arrives over 25 ps after the mean register at the slow corner is
+# moved up one level of the tree.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach clock {core_clk ring_clk} {
+  set mean($clock) [mean_clock_arrival $clock slow]
+}
+foreach {buffer macro_pin} $macro_buffers {
+  set vertex [lindex [[get_pins $macro_pin] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    set late [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean($clock)}]
+    set input [$buffer findITerm A]
+    set upper [net_driver [$input getNet]]
+    if {$late > 25 && $upper ne "NULL" && [is_tree_buffer $upper]} {
+      set net [[$upper findITerm A] getNet]
+      $input disconnect
+      $input connect $net
+      puts [format "cts: %s moved up to %s, it was %.1f ps late" [$buffer getName] [$net getName] $late]
+    } else {
+      puts [format "cts: %s arrives %.1f ps after the mean" [$buffer getName] $late]
+    }
+  }
+}
+
+# Port budgets
+# The SDC measures the mean clock arrival once the tree exists, so it is read
+# again before any timing repair.
+read_constraints
+estimate_parasitics -placement
+check_constraints
+report_stage_timing cts
+
+# Setup and hold repair
+# Routed parasitics took about 10 ps from the worst hold slack of the test
+# block, so hold is repaired to a 15 ps margin here and at global route.
+repair_timing -setup -repair_tns 100 -max_utilization 85
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -max_utilization 85
+detailed_placement -max_displacement {500 100}
+optimize_mirroring
+
+# Results
+global_connect
+check_supplies
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+estimate_parasitics -placement
+report_stage_timing cts_repaired
+report_paths 20 $build/cts_paths.rpt
+
+set report [open $build/cts_clock.rpt w]
+foreach clock {core_clk ring_clk} {
+  foreach corner {slow fast} {
+    puts $report [format "%s %s: mean register arrival %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+close $report
+sta::redirect_file_append_begin $build/cts_clock.rpt
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+sta::redirect_file_end
+puts [read [open $build/cts_clock.rpt]]
+
+write_db $build/5_cts.odb
