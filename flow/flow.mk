@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_TCL)
 PDN_INPUTS       := $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_TCL)
 GLOBAL_PLACE_INPUTS := $(BUILD)/3_pdn.odb flow/global_place.tcl $(STAGE_TCL)
 PLACE_INPUTS     := $(BUILD)/4_1_global_place.odb flow/place.tcl $(STAGE_TCL)
-PICTURE_INPUTS   := $(BUILD)/4_place.odb flow/picture.tcl
+PICTURE_INPUTS   := $(BUILD)/4_place.odb flow/picture.tcl flow/picture.py
 
 .PHONY: synth floorplan pdn global_place place picture clean_flow FORCE
 
@@ -71,8 +71,9 @@ $(BUILD)/4_place.odb: $(HASHES)/place.sha
 	set -o pipefail; $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
 
 $(BUILD)/rxfe_place.png: $(HASHES)/picture.sha
-	set -o pipefail; QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui -exit flow/picture.tcl 2>&1 \
-	  | tee $(BUILD)/picture.log
+	set -o pipefail; $(OPENROAD) flow/picture.tcl 2>&1 | tee $(BUILD)/picture.log
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/4_place.def \
+	  -rd png_file=$@ -rd width=1600 -rd height=1010 2>&1 | tee -a $(BUILD)/picture.log
 
 clean_flow:
 	rm -rf $(BUILD)

@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner (setup) and the fast corner (hold) with estimated wire parasitics, ideal clocks and scan flops in, in the flow SDC unless a mode is named. Overflow and DRC count need a global and a detailed route, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 14 11 9 8 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`hb1_taps`
+     - synthesis, three lengths
+     -
+     -
+     -
+     -
+     -
+     - 16,373 cells at 23 taps
+   * - :doc:`place_1`
+     - placement (27 taps)
+     - -437.7
+     - -4,304,945
+     - -11.7
+     -
+     -
+     -
+   * - :doc:`place_2`
+     - placement (23 taps)
+     - -283.7
+     - -507,070
+     - -11.4
+     -
+     -
+     - 26,595 (58%)

@@ -2,7 +2,7 @@
 
 Newark-RXFE is the receive front end of a handset modem for satellite-direct (NTN) links. Two antennas each deliver 245.76 Msps of 12-bit complex samples carrying up to four carriers. For every carrier the block mixes to baseband, decimates by eight (CIC and two halfbands), corrects the carrier's time-varying delay with a Farrow resampler, and hands 16-bit samples at 30.72 Msps to the demodulator over two valid/ready streams. Epoch strobes load each carrier's Doppler and delay-rate corrections from a 64-segment schedule, and a daisy-chained register ring configures it. It is one flat block, `rxfe`, in the ASAP7 kit at 1.1 GHz, with 20 SRAM macros.
 
-![placed layout](runs/img/rxfe_place_small.png)
+![placed layout: output buffers and FIFOs along the north edge, history macros at a third of the height, the schedule pair at the south centre, the three transit fences across the band](runs/img/rxfe_place_small.png)
 
 ## Targets and results
 
@@ -13,10 +13,12 @@ Figures come from the runs named in the last column (see [runs/](runs/index.rst)
 | Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | signoff bench, `test=workload` |
 | Logic cells (buffers and ties aside) | planned 50,000, ceiling 100,000 (size check 150,000) | 139,190 | `runs/hb1_taps.rst` |
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
-| Core clock, slow corner with OCV | 909 ps | see Status | placement |
-| Setup WNS at placement (func, slow) | no worse than -45 ps | see Status | placement |
-| SLVT share | at most 35% of cells | 24.9% at synthesis | `flow/synth_report.tcl` |
-| Starting utilization | 52% | see Status | floorplan |
+| Setup WNS at placement (func, slow corner, 909 ps, 5% OCV, 30 ps uncertainty) | no worse than -45 ps | -283.7 ps (missed) | `runs/place_2.rst` |
+| Setup at placement, shift mode (10 ns) | met | +772.4 ps | `runs/place_2.rst` |
+| Hold at placement (fast corner), before hold repair | met after the clock tree | -11.4 ps | `runs/place_2.rst` |
+| SLVT share | at most 35% of cells | 24.8% at placement | `runs/place_2.rst` |
+| Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
+| Cell area after placement | | 26,595 um2, 58% of the core | `runs/place_2.rst` |
 | Coverage, lines and branches | 90% | pass | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | signoff mutants |
 
