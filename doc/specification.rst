@@ -217,6 +217,64 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 
 Scan has 16 chains, 15 on ``core_clk`` and one on ``ring_clk``. No chain crosses a domain or ends on the first stage of a synchronizer. Register groups that share an enable are clock gated with the kit's integrated clock gate, whose test enable is tied to ``test_mode``. The transit stages have no reset and no clock gate.
 
+Floorplan
+---------
+
+The outline was derived from the synthesis at ``HB1_TAPS`` = 23, after the macros were shown to fit. The standard cells take 16,373 um2 and the macros 7,491 um2 (table below). At the starting utilization of 52% that needs 45,892 um2, which we lay out 1.6 to 1 as a core of 270.864 x 169.290 um (627 rows of 0.27 um by 5,016 sites of 0.054 um). The die adds 2.16 um on every side, for 275.184 x 173.61 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 8
+     - 1,872.6
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 10
+     - 2,809.0
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     - 2,809.0
+
+The centre column stacks the schedule pair (84 um, flush with the south edge), the transit band (20 um) and a 128x64 row (33.6 um), 137.6 um of the 169.29 um height. Each lane half holds two back-to-back pairs of macros, 16.73 um wide, with 20 um channels between the pairs and to the schedule, and 45 um stays free at the outer edge. Lane 0 takes the west half and lane 1 mirrors it. Positions are in core coordinates (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x
+     - y
+   * - schedule pair, back to back
+     - 118.69 to 152.15
+     - 0 to 84.0
+   * - history pairs, lane 0
+     - 45.25 to 61.98 and 81.97 to 98.70
+     - 41.04 to 69.04
+   * - output-buffer pairs, lane 0
+     - same columns as the history pairs
+     - 133.92 to 167.52
+   * - elastic FIFOs, lane 0 and lane 1
+     - 127.06 to 135.42 and 135.43 to 143.79
+     - 133.92 to 167.52
+   * - transit band
+     - full width
+     - 99.84 to 119.84
+   * - transit stage fences, 16 um wide
+     - 0, 127.43 and 254.86
+     - in the band
+
+The macros stand on rows in steps of 2.16 um, so their M4 pins fall on tracks. This leaves 1.77 um between the north row and the core edge, where the tap halo removes the rows, so no cell can stand there. Back-to-back macros are 10 nm or 20 nm apart because their widths are not a whole number of sites, which no cell can use either. The transit stages sit in fences at the west edge, the centre and the east edge, 127 um apart, since the core came out wider than the plan's 218 um.
+
+Pins sit on their own tracks: ADC pins on the south edge on M5 (``adc0`` in the west half, ``adc1`` in the east), demodulator pins on the north edge on M5 above each lane's output buffers, the ring, epoch, clock, reset and test ports on the west edge on M4 below the band, and the transit bus across the band on M4, inputs on the west edge and outputs on the east.
+
+The power grid has VDD and VSS as M1 and M2 rails, M5 and M6 straps, sparse M7 straps and M8 and M9 straps, with the block's supply pins on M9. Each macro joins the grid through its M4 pins by M5 straps over it. The clock tree is built from the west-edge clock ports as one register tree, and the macros' clock pins are hung on it after it is built, so they are not balanced on a separate macro tree.
+
 Memories
 --------
 

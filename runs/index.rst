@@ -23,6 +23,14 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      - 16,373 cells at 23 taps
+   * - :doc:`dont_use`
+     - placement (23 taps)
+     -
+     -
+     -
+     -
+     -
+     - xp drives allowed
    * - :doc:`place_1`
      - placement (27 taps)
      - -437.7
