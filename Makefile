@@ -34,6 +34,7 @@ mutants:
 fourstate:
 	bash scripts/fourstate.sh
 	! bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv > build/fourstate/bad_case.log
+	grep -q "^FOURSTATE FAIL: [0-9]* unknown control outputs" build/fourstate/bad_case.log
 
 check-floorplan:
 	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) check-floorplan case-layout case-settings

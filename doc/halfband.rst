@@ -12,13 +12,13 @@ Each lane has one halfband engine (``rxfe_halfband``) that runs both halfbands f
    * - ``rxfe_halfband``
      - input sorting, held odd words, job queue, the four history macros
    * - ``rxfe_hb1``
-     - HB1 schedule, history bank, pre-add, multipliers and adder tree
+     - HB1 schedule, history bank, pre-add, multipliers, carry-save tree and final adder
    * - ``rxfe_hb2``
      - HB2 schedule, history bank and time-shared multiply-accumulate
    * - ``rxfe_hb_product``
-     - signed 17x16 product, registered as two 17x8 partial products
+     - signed 17x16 product, registered in carry-save form
    * - ``rxfe_hb_sum``
-     - adder tree with a register after every level
+     - carry-save reduction of many words to two, over a given number of registered stages
 
 Ports
 -----
@@ -123,7 +123,7 @@ The early job for output *j* brings x\ :sub:`j-1`. It reads words 0, 4 and 5 (OO
 Schedule
 --------
 
-All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on edge *A* + 1 + r and writes it on edge *A* + 3 + r. HB2 starts on edge *A*\ :sub:`2` = *A* + 7 (``HB1_TAPS`` = 23 and 27) or *A* + 8 (31), when the HB1 output is five edges away, reads its word r on edge *A*\ :sub:`2` + 1 + r and writes it on edge *A*\ :sub:`2` + 6 + r. Every port is used at most once in any four consecutive edges by one job, so jobs four cycles apart never compete for a port. In the tables an HB2 entry reads early / late.
+All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on edge *A* + 1 + r and writes it on edge *A* + 3 + r. HB2 starts on edge *A*\ :sub:`2` = *A* + 7 for every ``HB1_TAPS``, when the HB1 output is five edges away, reads its word r on edge *A*\ :sub:`2` + 1 + r and writes it on edge *A*\ :sub:`2` + 6 + r. Every port is used at most once in any four consecutive edges by one job, so jobs four cycles apart never compete for a port. In the tables an HB2 entry reads early / late.
 
 .. list-table:: Port use, HB1_TAPS = 23
    :header-rows: 1
@@ -256,12 +256,12 @@ All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on ed
      - write 3
      - write 3
      -
-   * - *A* + 9 to 12
+   * - *A* + 8 to 11
      -
      -
      -
      - read 0 / 0, 4 / 1, 5 / 2, none / 3
-   * - *A* + 14 to 17
+   * - *A* + 13 to 16
      -
      -
      -
@@ -298,9 +298,11 @@ Unwritten words are masked to zero as they are captured, so nothing from before 
 Arithmetic and latency
 ----------------------
 
-The HB1 datapath works on the bank in a fixed pipeline. Pair sums of 17 bits load on edge *A* + 6. Each pair is multiplied by its coefficient as two 17x8 partial products (upper byte signed, lower byte unsigned), which load on edge *A* + 7. The 2P partial products and the centre term (2\ :sup:`15` times the centre sample plus one, which folds in the rounding) go into a tree of ⌈log\ :sub:`2`\ (2P + 1)⌉ registered levels of 36 bits (4 levels at 23 and 27, 5 at 31). The HB1 output is saturated and registered one edge later, at *A* + 12 or *A* + 13, and stays there for the HB2 job.
+Every product is kept in carry-save form, as a sum word and a carry word, and only the final result goes through a carry-propagate adder. At this clock a synthesized adder of more than about 18 bits does not fit in one cycle, because its carry chain comes out nearly as deep as a ripple adder. A product is formed as 17 rows (15 rows for the unsigned coefficient bits, the ones' complement of the row for the sign bit and a one to complete its negation) and compressed to two words by six levels of full adders.
 
-HB2 has one multiplier for I and one for Q. Its four pair sums load on edge *A*\ :sub:`2` + 6 into a shift register and enter the multiplier one a cycle, in the order of the coefficients 19896, -4532, 1129 and -109. Partial products load on edges *A*\ :sub:`2` + 7 to + 10, full products on + 8 to + 11, and a 34-bit accumulator starts from the centre term on + 9 and takes the last product on + 12. The output registers load on edge *A*\ :sub:`2` + 13.
+The HB1 datapath works on the bank in a fixed pipeline. Pair sums of 17 bits load on edge *A* + 6 and the carry-save products of 36 bits on edge *A* + 7. The P products (2P words) and the centre term (2\ :sup:`15` times the centre sample plus one, which folds in the rounding) go into a carry-save tree whose full-adder levels are split over two registered stages, loaded on *A* + 8 and *A* + 9. The final addition takes two more edges, the low 18 bits with their carry on *A* + 10 and the high 18 bits on *A* + 11. The HB1 output is saturated and registered on *A* + 12 for every ``HB1_TAPS`` and stays there for the HB2 job.
+
+HB2 has one multiplier for I and one for Q. Its four pair sums load on edge *A*\ :sub:`2` + 6 into a shift register and enter the multiplier one a cycle, in the order of the coefficients 19896, -4532, 1129 and -109. The coefficient is registered along with the pair. Carry-save products load on edges *A*\ :sub:`2` + 7 to + 10, and a 34-bit carry-save accumulator starts from the centre term on + 8 and takes the last product on + 11. The final addition loads on + 12 (low half) and + 13 (high half), and the output registers load on edge *A*\ :sub:`2` + 14.
 
 .. list-table:: Latency, edge that samples the completing CIC word to the edge that loads ``hb_valid``
    :header-rows: 1
@@ -308,10 +310,7 @@ HB2 has one multiplier for I and one for Q. Its four pair sums load on edge *A*\
    * - ``HB1_TAPS``
      - Empty queue
      - Longest wait in the queue
-   * - 23, 27
-     - 20
-     - 23
-   * - 31
+   * - 23, 27, 31
      - 21
      - 24
 

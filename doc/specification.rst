@@ -157,7 +157,7 @@ With a delay rate r = R/2\ :sup:`48`, the mean step is 1 + r, so outputs leave a
 
 An HB2 output that would overwrite a sample still needed (w ≥ ip + 32) is dropped and sets ``FIFO_OVERFLOW``. This only happens with rates far outside the LEO range, and which samples are lost near that point depends on timing, so it is not reproduced by the model.
 
-The delay accumulator, its carry and the read pointer close in one cycle. This path is one 34-bit adder, a 2-bit increment of the pointer and the context mux, and the FIFO macro is placed beside it.
+The delay accumulator, its carry and the read pointer close in one cycle. This path is one 34-bit adder, a three-way pointer select and the context mux, and the FIFO macro is placed beside it.
 
 Output
 ------

@@ -1,7 +1,8 @@
 // Asynchronous FIFO of 2^ADDR entries with Gray-coded pointers and storage in clock-gated flops.
 // The write side fills an entry and then advances its pointer, and only the Gray pointers
 // pass through synchronizers. The read side takes an entry once the synchronized write
-// pointer shows it, so a storage word never changes while it is read.
+// pointer shows it, so a storage word never changes while it is read. The read word is
+// picked with a one-hot copy of the read pointer to keep the binary pointer's fanout off it.
 module rxfe_async_fifo #(
   parameter int WIDTH = 26,
   parameter int ADDR = 5
@@ -32,6 +33,7 @@ module rxfe_async_fifo #(
   logic [ADDR:0] read_gray;
   logic [ADDR:0] read_gray_next;
   logic [ADDR:0] write_gray_synced;
+  logic [DEPTH-1:0] read_select;
 
   wire [WIDTH-1:0] storage [DEPTH];
 
@@ -80,15 +82,22 @@ module rxfe_async_fifo #(
   // Read side
   assign empty = read_gray == write_gray_synced;
   assign read_gray_next = (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
-  assign read_data = storage[read_binary[ADDR-1:0]];
+
+  always_comb begin
+    read_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++)
+      read_data |= storage[entry] & {WIDTH{read_select[entry]}};
+  end
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
     end else if (read_enable && !empty) begin
       read_binary <= read_binary + 1'b1;
       read_gray <= read_gray_next;
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 

@@ -15,7 +15,7 @@ module rxfe_elastic (
   input  logic [15:0]      hb_q,
 
   input  logic [3:0][5:0]  read_position,
-  output logic [5:0]       slot_count,
+  output logic [3:0][5:0]  slot_count,
   output logic             slot_arrival,
 
   input  logic             read_enable,
@@ -49,11 +49,15 @@ module rxfe_elastic (
   assign arrival = hb_valid & (hb_first | accept[hb_carrier]);
   assign arrival_write = arrival & ~full[hb_carrier];
 
-  // Count seen by the current slot
+  // Counts seen by the current slot
   // A word counts from the slot of the lane sample eight after its own, which is the next slot of
   // its carrier with sample_phase bit 2 set. An arrival on the edge that registers that slot
-  // decision is passed on as slot_arrival and added there.
-  assign slot_count = sample_phase[2] ? write_count[sample_phase[1:0]] : visible_count[sample_phase[1:0]];
+  // decision is passed on as slot_arrival and added there. The count of every carrier goes out, so
+  // the slot carrier is only selected after the level compares.
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      slot_count[c] = sample_phase[2] ? write_count[c] : visible_count[c];
+  end
   assign slot_arrival = sample_phase[2] & arrival_write & (hb_carrier == sample_phase[1:0]);
 
   // Per-carrier state

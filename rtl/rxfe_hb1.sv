@@ -36,8 +36,8 @@ module rxfe_hb1
   localparam int EVEN = 2 * PAIRS - 1;
   localparam int ODD = PAIRS - 1;
   localparam int TERMS = 2 * PAIRS + 1;
-  localparam int LEVELS = $clog2(TERMS);
-  localparam int LATENCY = 8 + LEVELS;
+  localparam int TREE_STAGES = 2;
+  localparam int LATENCY = 10 + TREE_STAGES;
 
   // Even-phase sample i sits in macro (i % 4) / 2, slot i / 4, half i % 2.
   // Odd-phase sample i sits in macro 2, slot i / 2, half i % 2.
@@ -197,40 +197,45 @@ module rxfe_hb1
     centre_q <= odd_history[ODD - 1][15:0];
   end
 
-  // Multiply, centre tap at one half with the rounding constant folded in
+  // Multiply in carry-save form, centre tap at one half with the rounding
+  // constant folded in
   localparam int WIDTH = 36;
 
-  logic signed [WIDTH-1:0] terms_i [TERMS];
-  logic signed [WIDTH-1:0] terms_q [TERMS];
-  logic signed [16:0]      centre_round_i;
-  logic signed [16:0]      centre_round_q;
+  logic [TERMS-1:0][WIDTH-1:0] terms_i;
+  logic [TERMS-1:0][WIDTH-1:0] terms_q;
+  logic signed [16:0]          centre_round_i;
+  logic signed [16:0]          centre_round_q;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_lane
-    logic signed [24:0] upper_i;
-    logic signed [25:0] lower_i;
-    logic signed [24:0] upper_q;
-    logic signed [25:0] lower_q;
+    logic [WIDTH-1:0] product_sum_i;
+    logic [WIDTH-1:0] product_carry_i;
+    logic [WIDTH-1:0] product_sum_q;
+    logic [WIDTH-1:0] product_carry_q;
 
-    rxfe_hb_product product_i (
+    rxfe_hb_product #(
+      .WIDTH(WIDTH)
+    ) product_i (
       .clk        (clk),
       .operand    (pair_i[p]),
       .coefficient(hb1_coef[p]),
-      .upper      (upper_i),
-      .lower      (lower_i)
+      .sum        (product_sum_i),
+      .carry      (product_carry_i)
     );
 
-    rxfe_hb_product product_q (
+    rxfe_hb_product #(
+      .WIDTH(WIDTH)
+    ) product_q (
       .clk        (clk),
       .operand    (pair_q[p]),
       .coefficient(hb1_coef[p]),
-      .upper      (upper_q),
-      .lower      (lower_q)
+      .sum        (product_sum_q),
+      .carry      (product_carry_q)
     );
 
-    assign terms_i[2 * p] = WIDTH'(upper_i) <<< 8;
-    assign terms_i[2 * p + 1] = WIDTH'(lower_i);
-    assign terms_q[2 * p] = WIDTH'(upper_q) <<< 8;
-    assign terms_q[2 * p + 1] = WIDTH'(lower_q);
+    assign terms_i[2 * p] = product_sum_i;
+    assign terms_i[2 * p + 1] = product_carry_i;
+    assign terms_q[2 * p] = product_sum_q;
+    assign terms_q[2 * p + 1] = product_carry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -241,27 +246,59 @@ module rxfe_hb1
   assign terms_i[TERMS - 1] = WIDTH'(centre_round_i) <<< 15;
   assign terms_q[TERMS - 1] = WIDTH'(centre_round_q) <<< 15;
 
-  // Adder tree
-  logic signed [WIDTH-1:0] sum_i;
-  logic signed [WIDTH-1:0] sum_q;
+  // Carry-save tree
+  logic [WIDTH-1:0] tree_sum_i;
+  logic [WIDTH-1:0] tree_carry_i;
+  logic [WIDTH-1:0] tree_sum_q;
+  logic [WIDTH-1:0] tree_carry_q;
 
   rxfe_hb_sum #(
-    .TERMS(TERMS),
-    .WIDTH(WIDTH)
+    .TERMS (TERMS),
+    .WIDTH (WIDTH),
+    .STAGES(TREE_STAGES)
   ) tree_i (
     .clk  (clk),
     .terms(terms_i),
-    .sum  (sum_i)
+    .sum  (tree_sum_i),
+    .carry(tree_carry_i)
   );
 
   rxfe_hb_sum #(
-    .TERMS(TERMS),
-    .WIDTH(WIDTH)
+    .TERMS (TERMS),
+    .WIDTH (WIDTH),
+    .STAGES(TREE_STAGES)
   ) tree_q (
     .clk  (clk),
     .terms(terms_q),
-    .sum  (sum_q)
+    .sum  (tree_sum_q),
+    .carry(tree_carry_q)
   );
+
+  // Final addition over two cycles, low half first with its carry
+  localparam int HALF = WIDTH / 2;
+
+  logic [HALF:0]           low_i;
+  logic [HALF:0]           low_q;
+  logic [WIDTH-1:HALF]     high_sum_i;
+  logic [WIDTH-1:HALF]     high_carry_i;
+  logic [WIDTH-1:HALF]     high_sum_q;
+  logic [WIDTH-1:HALF]     high_carry_q;
+  logic signed [WIDTH-1:0] sum_i;
+  logic signed [WIDTH-1:0] sum_q;
+
+  always_ff @(posedge clk) begin
+    low_i <= (HALF + 1)'(tree_sum_i[HALF-1:0]) + (HALF + 1)'(tree_carry_i[HALF-1:0]);
+    low_q <= (HALF + 1)'(tree_sum_q[HALF-1:0]) + (HALF + 1)'(tree_carry_q[HALF-1:0]);
+    high_sum_i <= tree_sum_i[WIDTH-1:HALF];
+    high_carry_i <= tree_carry_i[WIDTH-1:HALF];
+    high_sum_q <= tree_sum_q[WIDTH-1:HALF];
+    high_carry_q <= tree_carry_q[WIDTH-1:HALF];
+  end
+
+  always_ff @(posedge clk) begin
+    sum_i <= {high_sum_i + high_carry_i + (WIDTH - HALF)'(low_i[HALF]), low_i[HALF-1:0]};
+    sum_q <= {high_sum_q + high_carry_q + (WIDTH - HALF)'(low_q[HALF]), low_q[HALF-1:0]};
+  end
 
   // Saturate and hold for HB2
   function automatic logic [15:0] saturate(input logic signed [WIDTH-1:0] value);

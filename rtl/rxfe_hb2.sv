@@ -54,17 +54,18 @@ module rxfe_hb2 (
   end
 
   // Job age
-  logic [12:0] stage;
+  logic [13:0] stage;
   job_t        job;
   job_t        capture_job;
   job_t        write_job;
+  job_t        product_job;
   job_t        output_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       stage <= '0;
     else
-      stage <= {stage[11:0], job_issue};
+      stage <= {stage[12:0], job_issue};
   end
 
   // Each copy is loaded before the next job can overwrite the one it came from
@@ -76,7 +77,9 @@ module rxfe_hb2 (
     if (stage[4])
       write_job <= capture_job;
     if (stage[8])
-      output_job <= write_job;
+      product_job <= write_job;
+    if (stage[12])
+      output_job <= product_job;
   end
 
   // Phase 4 to 7 of a carrier's eight lane samples is the late job
@@ -152,7 +155,17 @@ module rxfe_hb2 (
 
   assign write_data = write_late ? late_word[write_slot] : early_word[write_slot];
 
-  // Pre-add, then one pair a cycle into the multipliers
+  // Pre-add, then one pair a cycle into the multipliers. The pair load and the
+  // accumulator start take their selects from their own copies of stage[5] and
+  // stage[7], because stage bits reach across the whole unit.
+  logic pair_load;
+  logic sum_start;
+
+  always_ff @(posedge clk) begin
+    pair_load <= stage[4];
+    sum_start <= stage[6];
+  end
+
   logic [3:0][31:0]         near;
   logic [3:0][31:0]         far;
   logic [3:0][16:0]         pair_i;
@@ -170,7 +183,7 @@ module rxfe_hb2 (
   assign far[3] = bank[0][31:0];
 
   always_ff @(posedge clk) begin
-    if (stage[5]) begin
+    if (pair_load) begin
       for (int p = 0; p < 4; p++) begin
         pair_i[p] <= 17'($signed(near[p][31:16]) + $signed(far[p][31:16]));
         pair_q[p] <= 17'($signed(near[p][15:0]) + $signed(far[p][15:0]));
@@ -185,55 +198,93 @@ module rxfe_hb2 (
 
   logic [15:0] coefficient;
 
-  always_comb begin
-    coefficient = COEF3;
-    if (stage[6])
-      coefficient = COEF0;
+  always_ff @(posedge clk) begin
+    if (stage[5])
+      coefficient <= COEF0;
+    else if (stage[6])
+      coefficient <= COEF1;
     else if (stage[7])
-      coefficient = COEF1;
-    else if (stage[8])
-      coefficient = COEF2;
+      coefficient <= COEF2;
+    else
+      coefficient <= COEF3;
   end
 
-  logic signed [24:0] upper_i;
-  logic signed [25:0] lower_i;
-  logic signed [24:0] upper_q;
-  logic signed [25:0] lower_q;
+  localparam int WIDTH = 34;
 
-  rxfe_hb_product product_i (
+  logic [WIDTH-1:0] product_sum_i;
+  logic [WIDTH-1:0] product_carry_i;
+  logic [WIDTH-1:0] product_sum_q;
+  logic [WIDTH-1:0] product_carry_q;
+
+  rxfe_hb_product #(
+    .WIDTH(WIDTH)
+  ) product_i (
     .clk        (clk),
     .operand    ($signed(pair_i[0])),
     .coefficient(coefficient),
-    .upper      (upper_i),
-    .lower      (lower_i)
+    .sum        (product_sum_i),
+    .carry      (product_carry_i)
   );
 
-  rxfe_hb_product product_q (
+  rxfe_hb_product #(
+    .WIDTH(WIDTH)
+  ) product_q (
     .clk        (clk),
     .operand    ($signed(pair_q[0])),
     .coefficient(coefficient),
-    .upper      (upper_q),
-    .lower      (lower_q)
+    .sum        (product_sum_q),
+    .carry      (product_carry_q)
   );
 
-  // Accumulate
-  localparam int WIDTH = 34;
+  // Accumulate in carry-save form, two full-adder rows per product
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [WIDTH-1:0] a,
+                                                     input logic [WIDTH-1:0] b,
+                                                     input logic [WIDTH-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
 
-  logic signed [WIDTH-1:0] product_sum_i;
-  logic signed [WIDTH-1:0] product_sum_q;
-  logic signed [WIDTH-1:0] accumulator_i;
-  logic signed [WIDTH-1:0] accumulator_q;
+  logic [WIDTH-1:0]      base_sum_i;
+  logic [WIDTH-1:0]      base_carry_i;
+  logic [WIDTH-1:0]      base_sum_q;
+  logic [WIDTH-1:0]      base_carry_q;
+  logic [1:0][WIDTH-1:0] partial_i;
+  logic [1:0][WIDTH-1:0] partial_q;
+  logic [1:0][WIDTH-1:0] accumulator_i;
+  logic [1:0][WIDTH-1:0] accumulator_q;
+
+  assign base_sum_i = sum_start ? WIDTH'(centre_round_i) <<< 15 : accumulator_i[0];
+  assign base_carry_i = sum_start ? '0 : accumulator_i[1];
+  assign base_sum_q = sum_start ? WIDTH'(centre_round_q) <<< 15 : accumulator_q[0];
+  assign base_carry_q = sum_start ? '0 : accumulator_q[1];
+
+  assign partial_i = compress(base_sum_i, base_carry_i, product_sum_i);
+  assign partial_q = compress(base_sum_q, base_carry_q, product_sum_q);
 
   always_ff @(posedge clk) begin
-    product_sum_i <= (WIDTH'(upper_i) <<< 8) + WIDTH'(lower_i);
-    product_sum_q <= (WIDTH'(upper_q) <<< 8) + WIDTH'(lower_q);
-    if (stage[8]) begin
-      accumulator_i <= (WIDTH'(centre_round_i) <<< 15) + product_sum_i;
-      accumulator_q <= (WIDTH'(centre_round_q) <<< 15) + product_sum_q;
-    end else begin
-      accumulator_i <= accumulator_i + product_sum_i;
-      accumulator_q <= accumulator_q + product_sum_q;
-    end
+    accumulator_i <= compress(partial_i[0], partial_i[1], product_carry_i);
+    accumulator_q <= compress(partial_q[0], partial_q[1], product_carry_q);
+  end
+
+  // Final addition over two cycles, low half first with its carry
+  localparam int HALF = WIDTH / 2;
+
+  logic [HALF:0]            low_i;
+  logic [HALF:0]            low_q;
+  logic [1:0][WIDTH-1:HALF] high_i;
+  logic [1:0][WIDTH-1:HALF] high_q;
+  logic signed [WIDTH-1:0]  total_i;
+  logic signed [WIDTH-1:0]  total_q;
+
+  always_ff @(posedge clk) begin
+    low_i <= (HALF + 1)'(accumulator_i[0][HALF-1:0]) + (HALF + 1)'(accumulator_i[1][HALF-1:0]);
+    low_q <= (HALF + 1)'(accumulator_q[0][HALF-1:0]) + (HALF + 1)'(accumulator_q[1][HALF-1:0]);
+    high_i <= {accumulator_i[1][WIDTH-1:HALF], accumulator_i[0][WIDTH-1:HALF]};
+    high_q <= {accumulator_q[1][WIDTH-1:HALF], accumulator_q[0][WIDTH-1:HALF]};
+  end
+
+  always_ff @(posedge clk) begin
+    total_i <= {high_i[0] + high_i[1] + (WIDTH - HALF)'(low_i[HALF]), low_i[HALF-1:0]};
+    total_q <= {high_q[0] + high_q[1] + (WIDTH - HALF)'(low_q[HALF]), low_q[HALF-1:0]};
   end
 
   // Output
@@ -251,7 +302,7 @@ module rxfe_hb2 (
 
   rxfe_clock_gate output_gate (
     .clk      (clk),
-    .enable   (stage[12]),
+    .enable   (stage[13]),
     .test_mode(test_mode),
     .gated_clk(output_clk)
   );
@@ -260,15 +311,15 @@ module rxfe_hb2 (
     hb_carrier <= output_job.carrier;
     hb_phase <= output_job.phase;
     hb_first <= output_job.fill != 2'd2;
-    hb_i <= saturate(accumulator_i);
-    hb_q <= saturate(accumulator_q);
+    hb_i <= saturate(total_i);
+    hb_q <= saturate(total_q);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       hb_valid <= 1'b0;
     else
-      hb_valid <= stage[12] && output_late;
+      hb_valid <= stage[13] && output_late;
   end
 
 endmodule

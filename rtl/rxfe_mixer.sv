@@ -33,7 +33,7 @@ module rxfe_mixer (
   output logic [3:0]        carrier_start,
   output logic [3:0]        carrier_run,
 
-  // The word of carrier c for sample s is shown in the cycle after edge t(s) + 3 + c
+  // The word of carrier c for sample s is shown in the cycle after edge t(s) + 4 + c
   output logic              mix_valid,
   output logic [1:0]        mix_carrier,
   output logic [2:0]        mix_phase,
@@ -69,23 +69,32 @@ module rxfe_mixer (
   // Carrier start and stop
   // The enable register is seen one edge late, so a sample starts a carrier only if the write landed at least
   // two edges before it. A carrier stopped on any edge, even with no sample, starts afresh at its next sample.
+  // start_armed is the start condition without adc_valid, prepared a cycle ahead, so only adc_valid is left in
+  // front of the wide INIT selects of the ring.
   logic [3:0] enable_seen;
   logic [3:0] running;
+  logic [3:0] running_next;
+  logic [3:0] start_armed;
   logic [3:0] start_now;
+  logic       slot_open_next;
 
-  assign start_now = {4{accept}} & enable_seen & ~running;
+  assign start_now = {4{adc_valid}} & start_armed;
+  assign running_next = enable_seen & (running | {4{accept}});
+  assign slot_open_next = !accept && (!slot_active || slot[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_seen <= '0;
       running <= '0;
+      start_armed <= '0;
       sample_valid <= 1'b0;
       sample_phase <= 3'd7;
       carrier_start <= '0;
       carrier_run <= '0;
     end else begin
       enable_seen <= enable;
-      running <= enable_seen & (running | {4{accept}});
+      running <= running_next;
+      start_armed <= {4{slot_open_next}} & enable & ~running_next;
       sample_valid <= accept;
       if (accept) begin
         sample_phase <= sample_phase + 3'd1;
@@ -161,22 +170,27 @@ module rxfe_mixer (
     end
   end
 
+  // The table indexes are taken from the phase that enters the head, so the lookup starts from flops
+  logic [9:0] head_angle_next;
+  logic [7:0] sin_index;
+  logic [7:0] cos_index;
+
+  assign head_angle_next = ring_phase_next[0][31:22];
+
   always_ff @(posedge clk) begin
     ring_phase <= ring_phase_next;
     ring_freq <= ring_freq_next;
     ring_ramp <= ring_ramp_next;
+    sin_index <= head_angle_next[8] ? ~head_angle_next[7:0] : head_angle_next[7:0];
+    cos_index <= head_angle_next[8] ? head_angle_next[7:0] : ~head_angle_next[7:0];
   end
 
   // Table lookup
   logic [9:0]  angle;
-  logic [7:0]  sin_index;
-  logic [7:0]  cos_index;
   logic [14:0] sin_value;
   logic [14:0] cos_value;
 
   assign angle = ring_phase[0][31:22];
-  assign sin_index = angle[8] ? ~angle[7:0] : angle[7:0];
-  assign cos_index = angle[8] ? angle[7:0] : ~angle[7:0];
 
   rxfe_sine_table sin_table (
     .index(sin_index),
@@ -218,21 +232,25 @@ module rxfe_mixer (
     table_q <= sample_q;
   end
 
-  // Carry-save step, so every stage has a single carry-propagate adder
+  // Carry-save step
   function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
     logic [27:0] carry;
     carry = (a & b) | (a & c) | (b & c);
     return {a ^ b ^ c, carry[26:0], 1'b0};
   endfunction
 
-  function automatic logic [19:0] multiply(input logic [11:0] sample, input logic [7:0] factor);
+  function automatic logic [1:0][19:0] split_high(input logic [55:0] product);
+    return {product[47:28], product[19:0]};
+  endfunction
+
+  // Product in carry-save form, the two halves sum to the sign-extended product modulo 2^28
+  function automatic logic [55:0] multiply(input logic [11:0] sample, input logic [7:0] factor);
     logic [7:0][27:0] row;
     logic [55:0]      level1a;
     logic [55:0]      level1b;
     logic [55:0]      level2a;
     logic [55:0]      level2b;
     logic [55:0]      level3;
-    logic [55:0]      level4;
     for (int j = 0; j < 8; j++)
       row[j] = factor[j] ? 28'($signed(sample)) << j : '0;
     level1a = compress(row[0], row[1], row[2]);
@@ -240,25 +258,27 @@ module rxfe_mixer (
     level2a = compress(level1a[55:28], level1a[27:0], level1b[55:28]);
     level2b = compress(level1b[27:0], row[6], row[7]);
     level3 = compress(level2a[55:28], level2a[27:0], level2b[55:28]);
-    level4 = compress(level3[55:28], level3[27:0], level2b[27:0]);
-    return 20'(level4[55:28] + level4[27:0]);
+    return compress(level3[55:28], level3[27:0], level2b[27:0]);
   endfunction
 
   // Partial products, table value split into bits 14:8 and 7:0
-  logic        product_valid;
-  logic [1:0]  product_carrier;
-  logic [2:0]  product_phase;
-  logic        product_first;
-  logic [19:0] i_cos_high;
-  logic [19:0] i_cos_low;
-  logic [19:0] q_sin_high;
-  logic [19:0] q_sin_low;
-  logic [19:0] q_cos_high;
-  logic [19:0] q_cos_low;
-  logic [19:0] i_sin_high;
-  logic [19:0] i_sin_low;
-  logic        cos_negative;
-  logic        sin_negative;
+  // The high halves are shifted left by 8 in the sum, so only their low 20 bits are kept. The sine sign is
+  // registered in both polarities to split its fanout between the two sums.
+  logic             product_valid;
+  logic [1:0]       product_carrier;
+  logic [2:0]       product_phase;
+  logic             product_first;
+  logic [1:0][19:0] i_cos_high;
+  logic [1:0][27:0] i_cos_low;
+  logic [1:0][19:0] q_sin_high;
+  logic [1:0][27:0] q_sin_low;
+  logic [1:0][19:0] q_cos_high;
+  logic [1:0][27:0] q_cos_low;
+  logic [1:0][19:0] i_sin_high;
+  logic [1:0][27:0] i_sin_low;
+  logic             cos_negative;
+  logic             sin_negative;
+  logic             sin_positive;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -271,54 +291,86 @@ module rxfe_mixer (
     product_carrier <= table_carrier;
     product_phase <= table_phase;
     product_first <= table_first;
-    i_cos_high <= multiply(table_i, {1'b0, table_cos[14:8]});
+    i_cos_high <= split_high(multiply(table_i, {1'b0, table_cos[14:8]}));
     i_cos_low <= multiply(table_i, table_cos[7:0]);
-    q_sin_high <= multiply(table_q, {1'b0, table_sin[14:8]});
+    q_sin_high <= split_high(multiply(table_q, {1'b0, table_sin[14:8]}));
     q_sin_low <= multiply(table_q, table_sin[7:0]);
-    q_cos_high <= multiply(table_q, {1'b0, table_cos[14:8]});
+    q_cos_high <= split_high(multiply(table_q, {1'b0, table_cos[14:8]}));
     q_cos_low <= multiply(table_q, table_cos[7:0]);
-    i_sin_high <= multiply(table_i, {1'b0, table_sin[14:8]});
+    i_sin_high <= split_high(multiply(table_i, {1'b0, table_sin[14:8]}));
     i_sin_low <= multiply(table_i, table_sin[7:0]);
     cos_negative <= table_cos_negative;
     sin_negative <= table_sin_negative;
+    sin_positive <= !table_sin_negative;
   end
 
-  // Sum and round
-  // Table signs are applied by inverting both halves of a product and adding 1 for each into the rounding constant
-  function automatic logic [27:0] sum(input logic [19:0] first_high, input logic [19:0] first_low,
-                                      input logic first_negative, input logic [19:0] second_high,
-                                      input logic [19:0] second_low, input logic second_negative);
+  // Sum tree
+  // Table signs are applied by inverting all four carry-save words of a product and adding 1 for each into the
+  // rounding constant.
+  function automatic logic [55:0] sum(input logic [1:0][19:0] first_high, input logic [1:0][27:0] first_low,
+                                      input logic first_negative, input logic [1:0][19:0] second_high,
+                                      input logic [1:0][27:0] second_low, input logic second_negative);
     logic [27:0] rounding;
-    logic [55:0] level1;
-    logic [55:0] level2;
+    logic [55:0] level1a;
+    logic [55:0] level1b;
+    logic [55:0] level1c;
+    logic [55:0] level2a;
+    logic [55:0] level2b;
     logic [55:0] level3;
-    rounding = 28'd4096 + {25'd0, first_negative, 1'b0} + {25'd0, second_negative, 1'b0};
-    level1 = compress({first_high, 8'd0} ^ {28{first_negative}}, 28'($signed(first_low)) ^ {28{first_negative}},
-                      {second_high, 8'd0} ^ {28{second_negative}});
-    level2 = compress(level1[55:28], level1[27:0], 28'($signed(second_low)) ^ {28{second_negative}});
-    level3 = compress(level2[55:28], level2[27:0], rounding);
-    return level3[55:28] + level3[27:0];
+    rounding = 28'd4096 + {25'd0, first_negative, 2'd0} + {25'd0, second_negative, 2'd0};
+    level1a = compress({first_high[1], 8'd0} ^ {28{first_negative}}, {first_high[0], 8'd0} ^ {28{first_negative}},
+                       first_low[1] ^ {28{first_negative}});
+    level1b = compress({second_high[1], 8'd0} ^ {28{second_negative}}, {second_high[0], 8'd0} ^ {28{second_negative}},
+                       second_low[1] ^ {28{second_negative}});
+    level1c = compress(first_low[0] ^ {28{first_negative}}, second_low[0] ^ {28{second_negative}}, rounding);
+    level2a = compress(level1a[55:28], level1a[27:0], level1b[55:28]);
+    level2b = compress(level1b[27:0], level1c[55:28], level1c[27:0]);
+    level3 = compress(level2a[55:28], level2a[27:0], level2b[55:28]);
+    return compress(level3[55:28], level3[27:0], level2b[27:0]);
   endfunction
 
-  logic [27:0] sum_i;
-  logic [27:0] sum_q;
+  logic        sum_valid;
+  logic [1:0]  sum_carrier;
+  logic [2:0]  sum_phase;
+  logic        sum_first;
+  logic [55:0] sum_i;
+  logic [55:0] sum_q;
 
-  assign sum_i = sum(i_cos_high, i_cos_low, cos_negative, q_sin_high, q_sin_low, sin_negative);
-  assign sum_q = sum(q_cos_high, q_cos_low, cos_negative, i_sin_high, i_sin_low, !sin_negative);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= product_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    sum_carrier <= product_carrier;
+    sum_phase <= product_phase;
+    sum_first <= product_first;
+    sum_i <= sum(i_cos_high, i_cos_low, cos_negative, q_sin_high, q_sin_low, sin_negative);
+    sum_q <= sum(q_cos_high, q_cos_low, cos_negative, i_sin_high, i_sin_low, sin_positive);
+  end
+
+  // Final addition and rounding
+  logic [27:0] total_i;
+  logic [27:0] total_q;
+
+  assign total_i = sum_i[55:28] + sum_i[27:0];
+  assign total_q = sum_q[55:28] + sum_q[27:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       mix_valid <= 1'b0;
     else
-      mix_valid <= product_valid;
+      mix_valid <= sum_valid;
   end
 
   always_ff @(posedge clk) begin
-    mix_carrier <= product_carrier;
-    mix_phase <= product_phase;
-    mix_first <= product_first;
-    mix_i <= {sum_i[27], sum_i[27:13]};
-    mix_q <= {sum_q[27], sum_q[27:13]};
+    mix_carrier <= sum_carrier;
+    mix_phase <= sum_phase;
+    mix_first <= sum_first;
+    mix_i <= {total_i[27], total_i[27:13]};
+    mix_q <= {total_q[27], total_q[27:13]};
   end
 
 endmodule

@@ -20,20 +20,23 @@ module rxfe_outbuf (
 
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
+  logic [7:0]  read_pointer_next;
   logic        stopped;
   logic        full;
   logic        write;
   logic [63:0] macro_read_data;
 
   // A write is refused while the buffer is full, so it never hits the address being read
-  assign empty = write_pointer == read_pointer;
   assign full = write_pointer == {!read_pointer[7], read_pointer[6:0]};
   assign write = write_valid && !full && !stopped && !discard;
+  assign read_pointer_next = read_pointer + 8'd1;
 
+  // empty is kept in a register, so the stream's read decision starts from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      empty <= 1'b1;
       stopped <= 1'b1;
       overflow <= 1'b0;
     end else begin
@@ -43,7 +46,13 @@ module rxfe_outbuf (
       if (discard)
         read_pointer <= write_pointer;
       else if (read_enable)
-        read_pointer <= read_pointer + 8'd1;
+        read_pointer <= read_pointer_next;
+      if (discard)
+        empty <= 1'b1;
+      else if (read_enable && !write)
+        empty <= write_pointer == read_pointer_next;
+      else if (write && !read_enable)
+        empty <= 1'b0;
       if (discard)
         stopped <= 1'b1;
       else if (resume)

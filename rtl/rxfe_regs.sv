@@ -1,6 +1,7 @@
 // Core registers, carried out one ring request at a time from the request FIFO.
-// We take a request only when the answer FIFO has room, carry it out in the next cycle and
-// push the answer in the cycle after, once the read data has gone through its two mux stages.
+// We take a request only when the answer FIFO has room, decode its address in the next cycle,
+// carry it out in the cycle after and push the answer once the read data has gone through its
+// two mux stages.
 // A segment commit waits in between until the schedule grants it the memories.
 module rxfe_regs
   import rxfe_pkg::*;
@@ -43,8 +44,9 @@ module rxfe_regs
 );
 
   // Request sequence
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     ACCESS,
     COMMIT,
     ANSWER
@@ -60,8 +62,6 @@ module rxfe_regs
   logic        segment_complete;
 
   assign request_read = state == IDLE && !request_empty && !answer_full;
-  assign write = state == ACCESS && !request_is_read;
-  assign commit = write && address == 9'h01b;
 
   rxfe_clock_gate request_gate (
     .clk      (clk),
@@ -78,6 +78,8 @@ module rxfe_regs
     if (!crossing_rst_n)
       state <= IDLE;
     else if (request_read)
+      state <= DECODE;
+    else if (state == DECODE)
       state <= ACCESS;
     else if (commit && segment_complete)
       state <= COMMIT;
@@ -95,6 +97,7 @@ module rxfe_regs
   logic [5:0] lane_offset;
   logic [2:0] lane_index;
   logic [1:0] lane_word;
+  logic       misc_range;
 
   assign carrier_range = address >= 9'h020 && address < 9'h060 && address[3:0] < 4'd10;
   assign carrier_index = 2'(address[6:4] - 3'd2);
@@ -104,6 +107,44 @@ module rxfe_regs
   assign lane_range = address >= 9'h060 && address < 9'h0a0 && lane_offset[2] == 1'b0;
   assign lane_index = lane_offset[5:3];
   assign lane_word = lane_offset[1:0];
+
+  assign misc_range = address[8:5] == '0;
+
+  // Registered one-hot selects
+  // The decode is registered at the end of DECODE, so the write enables and the read mux in
+  // ACCESS start from flops instead of the widely fanned-out address bits. These load on every
+  // edge, since the address only changes as a request is taken.
+  logic [3:0]  carrier_select;
+  logic [9:0]  carrier_word_select;
+  logic [7:0]  lane_select;
+  logic [3:0]  lane_word_select;
+  logic [31:0] misc_select;
+  logic        init_range;
+  logic        mapped;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      carrier_select[c] <= carrier_range && carrier_index == 2'(c);
+    for (int k = 0; k < 10; k++)
+      carrier_word_select[k] <= carrier_word == 4'(k);
+    for (int i = 0; i < 8; i++)
+      lane_select[i] <= lane_range && lane_index == 3'(i);
+    for (int k = 0; k < 4; k++)
+      lane_word_select[k] <= lane_word == 2'(k);
+    for (int n = 0; n < 32; n++)
+      misc_select[n] <= misc_range && address[4:0] == 5'(n);
+    init_range <= carrier_range || lane_range;
+    mapped <= carrier_range || lane_range || (misc_range && address[4:0] != 5'h07);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!crossing_rst_n)
+      write <= 1'b0;
+    else
+      write <= state == DECODE && !request_is_read;
+  end
+
+  assign commit = write && misc_select[5'h1b];
 
   // Gated 16-bit registers
   // Every gate is also opened by its reset, since the reset value can only be loaded
@@ -122,7 +163,7 @@ module rxfe_regs
 
   rxfe_clock_gate enable_gate (
     .clk      (clk),
-    .enable   ((write && address == 9'h002) || !rst_n),
+    .enable   ((write && misc_select[5'h02]) || !rst_n),
     .test_mode(test_mode),
     .gated_clk(enable_clk)
   );
@@ -136,7 +177,7 @@ module rxfe_regs
 
   rxfe_clock_gate level_gate (
     .clk      (clk),
-    .enable   ((write && address == 9'h003) || !rst_n),
+    .enable   ((write && misc_select[5'h03]) || !rst_n),
     .test_mode(test_mode),
     .gated_clk(level_clk)
   );
@@ -150,7 +191,7 @@ module rxfe_regs
 
   rxfe_clock_gate seg_address_gate (
     .clk      (clk),
-    .enable   ((write && address == 9'h01a) || !rst_n),
+    .enable   ((write && misc_select[5'h1a]) || !rst_n),
     .test_mode(test_mode),
     .gated_clk(seg_address_clk)
   );
@@ -168,7 +209,7 @@ module rxfe_regs
     logic        coef_enable;
     logic [15:0] word;
 
-    assign coef_enable = (write && address == 9'(8 + i)) || !rst_n;
+    assign coef_enable = (write && misc_select[8 + i]) || !rst_n;
 
     rxfe_clock_gate coef_gate (
       .clk      (clk),
@@ -193,7 +234,7 @@ module rxfe_regs
     logic        seg_data_enable;
     logic [15:0] word;
 
-    assign seg_data_enable = (write && address == 9'(16 + k)) || !crossing_rst_n;
+    assign seg_data_enable = (write && misc_select[16 + k]) || !crossing_rst_n;
 
     rxfe_clock_gate seg_data_gate (
       .clk      (clk),
@@ -220,7 +261,7 @@ module rxfe_regs
       logic        word_enable;
       logic [15:0] word;
 
-      assign word_enable = (write && carrier_range && carrier_index == 2'(c) && carrier_word == 4'(k)) || !rst_n;
+      assign word_enable = (write && carrier_select[c] && carrier_word_select[k]) || !rst_n;
 
       rxfe_clock_gate word_gate (
         .clk      (clk),
@@ -247,7 +288,7 @@ module rxfe_regs
       logic        word_enable;
       logic [15:0] word;
 
-      assign word_enable = (write && lane_range && lane_index == 3'(i) && lane_word == 2'(k)) || !rst_n;
+      assign word_enable = (write && lane_select[i] && lane_word_select[k]) || !rst_n;
 
       rxfe_clock_gate word_gate (
         .clk      (clk),
@@ -276,7 +317,7 @@ module rxfe_regs
     for (int k = 0; k < 10; k++) begin
       if (!crossing_rst_n || commit)
         seg_received[k] <= 1'b0;
-      else if (write && address == 9'(16 + k))
+      else if (write && misc_select[16 + k])
         seg_received[k] <= 1'b1;
     end
   end
@@ -291,9 +332,9 @@ module rxfe_regs
   logic [7:0]  status1_clear;
   logic [15:0] status2_clear;
 
-  assign status0_clear = write && address == 9'h004 ? value[2:0] : '0;
-  assign status1_clear = write && address == 9'h005 ? value[7:0] : '0;
-  assign status2_clear = write && address == 9'h006 ? value : '0;
+  assign status0_clear = write && misc_select[5'h04] ? value[2:0] : '0;
+  assign status1_clear = write && misc_select[5'h05] ? value[7:0] : '0;
+  assign status2_clear = write && misc_select[5'h06] ? value : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,41 +353,45 @@ module rxfe_regs
   end
 
   // Read data, first stage
-  logic        mapped;
   logic        writable;
   logic [15:0] init_value;
   logic [15:0] misc_value;
+  logic [15:0] misc_words [32];
 
-  assign init_value = carrier_range ? carrier_init[carrier_index][carrier_word] : lane_init[lane_index][lane_word];
+  assign writable = !misc_select[5'h00] && !misc_select[5'h01];
 
   always_comb begin
-    mapped = carrier_range || lane_range;
-    writable = 1'b1;
+    init_value = '0;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 10; k++)
+        init_value |= carrier_init[c][k] & {16{carrier_select[c] && carrier_word_select[k]}};
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < 4; k++)
+        init_value |= lane_init[i][k] & {16{lane_select[i] && lane_word_select[k]}};
+  end
+
+  always_comb begin
+    misc_words = '{default: '0};
+    misc_words[5'h00] = BLOCK_ID;
+    misc_words[5'h01] = 16'(HB1_TAPS);
+    misc_words[5'h02] = 16'(enable_value);
+    misc_words[5'h03] = 16'(level_value);
+    misc_words[5'h04] = 16'({seg_rejected, adc_early_flag});
+    misc_words[5'h05] = 16'(outbuf_overflow_flag);
+    misc_words[5'h06] = {fifo_underflow_flag, fifo_overflow_flag};
+    for (int i = 0; i < 8; i++)
+      misc_words[8 + i] = hb1_coef[i];
+    for (int k = 0; k < 10; k++)
+      misc_words[16 + k] = seg_data[k];
+    misc_words[5'h1a] = 16'(seg_address);
+    for (int c = 0; c < 4; c++)
+      misc_words[28 + c] = 16'(seg_pointer[c]);
+  end
+
+  always_comb begin
     misc_value = '0;
-    if (address[8:5] == '0) begin
-      mapped = 1'b1;
-      case (address[4:0])
-        5'h00: begin
-          misc_value = BLOCK_ID;
-          writable = 1'b0;
-        end
-        5'h01: begin
-          misc_value = 16'(HB1_TAPS);
-          writable = 1'b0;
-        end
-        5'h02: misc_value = 16'(enable_value);
-        5'h03: misc_value = 16'(level_value);
-        5'h04: misc_value = 16'({seg_rejected, adc_early_flag});
-        5'h05: misc_value = 16'(outbuf_overflow_flag);
-        5'h06: misc_value = {fifo_underflow_flag, fifo_overflow_flag};
-        5'h07: mapped = 1'b0;
-        5'h08, 5'h09, 5'h0a, 5'h0b, 5'h0c, 5'h0d, 5'h0e, 5'h0f: misc_value = hb1_coef[address[2:0]];
-        5'h1a: misc_value = 16'(seg_address);
-        5'h1b: misc_value = '0;
-        5'h1c, 5'h1d, 5'h1e, 5'h1f: misc_value = 16'(seg_pointer[address[1:0]]);
-        default: misc_value = seg_data[address[3:0]];
-      endcase
-    end
+    for (int n = 0; n < 32; n++)
+      misc_value |= misc_words[n] & {16{misc_select[n]}};
   end
 
   // Read data, second stage
@@ -358,7 +403,7 @@ module rxfe_regs
   logic        answer_has_data;
 
   always_ff @(posedge clk) begin
-    init_select <= carrier_range || lane_range;
+    init_select <= init_range;
     init_read <= init_value;
     misc_read <= misc_value;
   end
@@ -375,7 +420,7 @@ module rxfe_regs
   assign answer_data = {answer_accepted, !answer_has_data ? 16'd0 : init_select ? init_read : misc_read};
 
   // Schedule
-  assign pointer_write = write && address[8:2] == 7'h07;
+  assign pointer_write = write && misc_select[5'h1c +: 4] != '0;
   assign pointer_carrier = address[1:0];
   assign pointer_data = value[5:0];
   // Withdraw the commit as soon as the crossing reset asserts, because the same edge clears

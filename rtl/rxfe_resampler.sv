@@ -36,7 +36,7 @@ module rxfe_resampler (
 );
 
   logic [3:0][5:0] read_position;
-  logic [5:0]      slot_count;
+  logic [3:0][5:0] slot_count;
   logic            slot_arrival;
   logic            read_enable;
   logic [6:0]      read_address;

@@ -22,11 +22,6 @@ step() {
   fi
 }
 
-# A check that must fail on its bad input
-expect_failure() {
-  ! "$@"
-}
-
 signoff_ok() {
   local log=$1
   shift
@@ -44,7 +39,7 @@ step "vectors up to date" bash -c 'python3 model/make_vectors.py --out build/ci/
 step "signoff lock, design, bench" signoff_ok build/ci/bench.log -j "$threads" --only lock,design,bench --out build/signoff/ci_bench
 step "signoff coverage, mutants" signoff_ok build/ci/mutants.log -j "$threads" --only coverage,mutants --out build/signoff/ci_mutants
 step "four-state reset simulation" bash scripts/fourstate.sh
-step "four-state check fails on its bad case" expect_failure bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv
+step "four-state check fails on its bad case" bash -c '! bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv > build/ci/fourstate_bad.log && grep -q "^FOURSTATE FAIL: [0-9]* unknown control outputs" build/ci/fourstate_bad.log'
 step "flow through global placement" make global_place
 step "signoff early on the placed database" signoff_ok build/ci/early.log -j "$threads" --early build/rxfe/4_1_global_place.odb --out build/signoff/ci_early
 step "floorplan and scan check" make check-floorplan
