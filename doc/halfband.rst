@@ -123,7 +123,7 @@ The early job for output *j* brings x\ :sub:`j-1`. It reads words 0, 4 and 5 (OO
 Schedule
 --------
 
-All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on edge *A* + 1 + r and writes it on edge *A* + 3 + r. HB2 starts on edge *A*\ :sub:`2` = *A* + 7 for every ``HB1_TAPS``, when the HB1 output is five edges away, reads its word r on edge *A*\ :sub:`2` + 1 + r and writes it on edge *A*\ :sub:`2` + 6 + r. Every port is used at most once in any four consecutive edges by one job, so jobs four cycles apart never compete for a port. In the tables an HB2 entry reads early / late.
+All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on edge *A* + 1 + r and writes it on edge *A* + 3 + r. HB2 starts on edge *A*\ :sub:`2` = *A* + 5 for every ``HB1_TAPS``, seven edges before the HB1 output loads, reads its word r on edge *A*\ :sub:`2` + 1 + r and writes it on edge *A*\ :sub:`2` + 6 + r. Every port is used at most once in any four consecutive edges by one job, so jobs four cycles apart never compete for a port. In the tables an HB2 entry reads early / late.
 
 .. list-table:: Port use, HB1_TAPS = 23
    :header-rows: 1
@@ -158,12 +158,12 @@ All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on ed
      - write 2
      - write 2
      -
-   * - *A* + 8 to 11
+   * - *A* + 6 to 9
      -
      -
      -
      - read 0 / 0, 4 / 1, 5 / 2, none / 3
-   * - *A* + 13 to 16
+   * - *A* + 11 to 14
      -
      -
      -
@@ -207,12 +207,12 @@ All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on ed
      -
      -
      -
-   * - *A* + 8 to 11
+   * - *A* + 6 to 9
      -
      -
      -
      - read 0 / 0, 4 / 1, 5 / 2, none / 3
-   * - *A* + 13 to 16
+   * - *A* + 11 to 14
      -
      -
      -
@@ -256,12 +256,12 @@ All times are edges counted from edge *A* of the HB1 job. HB1 reads slot r on ed
      - write 3
      - write 3
      -
-   * - *A* + 8 to 11
+   * - *A* + 6 to 9
      -
      -
      -
      - read 0 / 0, 4 / 1, 5 / 2, none / 3
-   * - *A* + 13 to 16
+   * - *A* + 11 to 14
      -
      -
      -
@@ -274,7 +274,7 @@ A read and a write of one address never fall on one edge. Within a job a word is
 History bank
 ------------
 
-Each filter captures its read data into a bank of registers, one clock gate per slot, and builds both the write data and the pre-add from the bank. The next job may overwrite bank slot r from edge *A* + 6 + r on (*A*\ :sub:`2` + 6 + r for HB2). We therefore write an HB1 slot from bank slots up to its own, which is why the youngest slot is read first, and an HB2 word only from bank slots at or after its own. All pre-adds load on edge *A* + 6 (*A*\ :sub:`2` + 6), the last edge at which the whole bank is still there. The new CIC word is copied into the bank on edge *A* + 2, because the job registers may change from edge *A* + 4 on.
+Each filter captures its read data into a bank of registers, one clock gate per slot, and builds both the write data and the pre-add from the bank. The next job may overwrite bank slot r from edge *A* + 6 + r on (*A*\ :sub:`2` + 6 + r for HB2). We therefore write an HB1 slot from bank slots up to its own, which is why the youngest slot is read first, and an HB2 word only from bank slots at or after its own. All pre-adds load on edge *A* + 6 (*A*\ :sub:`2` + 6), the last edge at which the whole bank is still there. The one exception is the HB2 pair that holds the new sample, described below. The new CIC word is copied into the bank on edge *A* + 2, because the job registers may change from edge *A* + 4 on.
 
 Zero history after a start
 --------------------------
@@ -300,9 +300,9 @@ Arithmetic and latency
 
 Every product is kept in carry-save form, as a sum word and a carry word, and only the final result goes through a carry-propagate adder. At this clock a synthesized adder of more than about 18 bits does not fit in one cycle, because its carry chain comes out nearly as deep as a ripple adder. A product is formed as 17 rows (15 rows for the unsigned coefficient bits, the ones' complement of the row for the sign bit and a one to complete its negation) and compressed to two words by six levels of full adders.
 
-The HB1 datapath works on the bank in a fixed pipeline. Pair sums of 17 bits load on edge *A* + 6 and the carry-save products of 36 bits on edge *A* + 7. The P products (2P words) and the centre term (2\ :sup:`15` times the centre sample plus one, which folds in the rounding) go into a carry-save tree whose full-adder levels are split over two registered stages, loaded on *A* + 8 and *A* + 9. The final addition takes two more edges, the low 18 bits with their carry on *A* + 10 and the high 18 bits on *A* + 11. The HB1 output is saturated and registered on *A* + 12 for every ``HB1_TAPS`` and stays there for the HB2 job.
+The HB1 datapath works on the bank in a fixed pipeline. Pair sums of 17 bits load on edge *A* + 6 and the carry-save products of 36 bits on edge *A* + 7. The P products (2P words) and the centre term (2\ :sup:`15` times the centre sample plus one, which folds in the rounding) go into a carry-save tree whose full-adder levels are split over two registered stages, loaded on *A* + 8 and *A* + 9. The final addition takes two more edges, the low 18 bits with their carry on *A* + 10 and the high 18 bits on *A* + 11. The HB1 output is saturated and registered on *A* + 12 (*A*\ :sub:`2` + 7) for every ``HB1_TAPS`` and stays there until *A* + 16, which covers the HB2 job's last use of it on *A*\ :sub:`2` + 9.
 
-HB2 has one multiplier for I and one for Q. Its four pair sums load on edge *A*\ :sub:`2` + 6 into a shift register and enter the multiplier one a cycle, in the order of the coefficients 19896, -4532, 1129 and -109. The coefficient is registered along with the pair. Carry-save products load on edges *A*\ :sub:`2` + 7 to + 10, and a 34-bit carry-save accumulator starts from the centre term on + 8 and takes the last product on + 11. The final addition loads on + 12 (low half) and + 13 (high half), and the output registers load on edge *A*\ :sub:`2` + 14.
+HB2 has one multiplier for I and one for Q. The pairs enter it one a cycle, in the order of the coefficients 19896, -4532, 1129 and -109, and the coefficient is registered along with the pair. The first three pair sums load on edge *A*\ :sub:`2` + 6 into a shift register. The last pair (x\ :sub:`j` + EE[6]) holds the new sample, which is not there yet on + 6. We therefore copy EE[6] aside on + 6, because the next job refills bank word 0 on that edge, and add the new sample to it on + 8. This sum enters the shift register on + 9, just in time for the fourth product, and it is the reason HB2 can start seven edges ahead of the HB1 output. The early job writes the new sample on + 8 and the late job on + 9, so both also come after the HB1 output loads. Carry-save products load on edges *A*\ :sub:`2` + 7 to + 10, and a 34-bit carry-save accumulator starts from the centre term on + 8 and takes the last product on + 11. The final addition loads on + 12 (low half) and + 13 (high half), and the output registers load on edge *A*\ :sub:`2` + 14.
 
 .. list-table:: Latency, edge that samples the completing CIC word to the edge that loads ``hb_valid``
    :header-rows: 1
@@ -311,7 +311,7 @@ HB2 has one multiplier for I and one for Q. Its four pair sums load on edge *A*\
      - Empty queue
      - Longest wait in the queue
    * - 23, 27, 31
-     - 21
-     - 24
+     - 19
+     - 22
 
-The resampler needs the output within 30 cycles of the CIC word, so at least six cycles are left.
+The HB2 output of lane sample *s* must be in the elastic FIFO by edge *t(s + 8)* + 2 (:doc:`specification`, Lane timing). With the pipelined CIC and a lane sample every four cycles, one cycle is left to spare, so this latency must not grow.

@@ -1,7 +1,8 @@
 // Third-order CIC, decimating by two, for the four carriers of a lane. The states sit in small per-carrier arrays.
-// A mixer word first reads its carrier's integrators into registers, and the next cycle adds and writes them back.
-// On lane samples s = c (mod 2) the comb states are read in that same cycle, and the comb and rounding follow in
-// the third. A carrier's next word comes at least four cycles later, so a write is always done before its next read.
+// A mixer word first reads its carrier's integrators into registers. The next cycle writes back I1 and reduces I2
+// and I3 to carry-save form, and the cycle after writes them back. On lane samples s = c (mod 2) the comb states are
+// read with the carry-save sums, the comb trees are reduced in the third cycle and added in the fourth. A carrier's
+// next word comes at least four cycles later, so a write is always done before its next read.
 module rxfe_cic (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,7 +14,7 @@ module rxfe_cic (
   input  logic [15:0] mix_i,
   input  logic [15:0] mix_q,
 
-  // A word made from the mixer word shown in cycle k is shown in cycle k + 3
+  // A word made from the mixer word shown in cycle k is shown in cycle k + 4
   output logic        cic_valid,
   output logic [1:0]  cic_carrier,
   output logic [2:0]  cic_phase,
@@ -66,47 +67,44 @@ module rxfe_cic (
   end
 
   // Integrator update
+  // I2 and I3 are written one cycle after I1, from carry-save sums. That is still two cycles before the carrier's
+  // next read.
   logic [1:0][2*WIDTH-1:0] partial2;
   logic [1:0][2*WIDTH-1:0] partial3;
   logic [1:0][WIDTH-1:0]   sum1;
-  logic [1:0][WIDTH-1:0]   sum2;
-  logic [1:0][WIDTH-1:0]   sum3;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       partial2[r] = compress(previous2[r], previous1[r], read_word[r]);
       partial3[r] = compress(previous3[r], partial2[r][2*WIDTH-1:WIDTH], partial2[r][WIDTH-1:0]);
       sum1[r] = previous1[r] + read_word[r];
-      sum2[r] = partial2[r][2*WIDTH-1:WIDTH] + partial2[r][WIDTH-1:0];
-      sum3[r] = partial3[r][2*WIDTH-1:WIDTH] + partial3[r][WIDTH-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      for (int r = 0; r < 2; r++) begin
+      for (int r = 0; r < 2; r++)
         integrator1[r][read_carrier] <= sum1[r];
-        integrator2[r][read_carrier] <= sum2[r];
-        integrator3[r][read_carrier] <= sum3[r];
-      end
     end
   end
 
   // Decimation and comb read
   logic                       output_due;
+  logic                       output_first;
   logic [3:0]                 first_pending;
   logic [1:0][3:0][WIDTH-1:0] delay0;
   logic [1:0][3:0][WIDTH-1:0] delay1;
   logic [1:0][3:0][WIDTH-1:0] delay2;
-  logic                       comb_valid;
+  logic                       update_valid;
+  logic                       comb_due;
   logic [1:0]                 comb_carrier;
   logic [2:0]                 comb_phase;
   logic                       comb_first;
-  logic [1:0][WIDTH-1:0]      comb_input;
+  logic [1:0][2*WIDTH-1:0]    update2;
+  logic [1:0][2*WIDTH-1:0]    update3;
   logic [1:0][WIDTH-1:0]      last0;
   logic [1:0][WIDTH-1:0]      last1;
   logic [1:0][WIDTH-1:0]      last2;
-  logic                       output_first;
 
   assign output_due = read_valid && read_phase[0] == read_carrier[0];
   assign output_first = read_first || first_pending[read_carrier];
@@ -114,9 +112,11 @@ module rxfe_cic (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_pending <= '0;
-      comb_valid <= 1'b0;
+      update_valid <= 1'b0;
+      comb_due <= 1'b0;
     end else begin
-      comb_valid <= output_due;
+      update_valid <= read_valid;
+      comb_due <= output_due;
       if (read_valid)
         first_pending[read_carrier] <= output_first && !output_due;
     end
@@ -126,7 +126,8 @@ module rxfe_cic (
     comb_carrier <= read_carrier;
     comb_phase <= read_phase;
     comb_first <= output_first;
-    comb_input <= sum3;
+    update2 <= partial2;
+    update3 <= partial3;
     for (int r = 0; r < 2; r++) begin
       last0[r] <= output_first ? '0 : delay0[r][read_carrier];
       last1[r] <= output_first ? '0 : delay1[r][read_carrier];
@@ -134,34 +135,82 @@ module rxfe_cic (
     end
   end
 
-  // Comb and rounding
-  // Subtraction is inversion plus one, so C2 needs a constant 2 and the rounded C3 a constant 7
+  // Integrator write back and comb trees
+  // Subtraction is inversion plus one, so C1 needs a constant 1, C2 a constant 2 and the rounded C3 a constant 7
+  logic [1:0][WIDTH-1:0]   sum2;
+  logic [1:0][WIDTH-1:0]   sum3;
+  logic [1:0][2*WIDTH-1:0] partial_comb1;
   logic [1:0][2*WIDTH-1:0] partial_comb2;
   logic [1:0][2*WIDTH-1:0] partial_comb2_rounded;
   logic [1:0][2*WIDTH-1:0] partial_comb3;
   logic [1:0][2*WIDTH-1:0] partial_round;
-  logic [1:0][WIDTH-1:0]   comb1;
-  logic [1:0][WIDTH-1:0]   comb2;
-  logic [1:0][WIDTH-1:0]   rounded;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      partial_comb2[r] = compress(comb_input[r], ~last0[r], ~last1[r]);
+      sum2[r] = update2[r][2*WIDTH-1:WIDTH] + update2[r][WIDTH-1:0];
+      sum3[r] = update3[r][2*WIDTH-1:WIDTH] + update3[r][WIDTH-1:0];
+      partial_comb1[r] = compress(update3[r][2*WIDTH-1:WIDTH], update3[r][WIDTH-1:0], ~last0[r]);
+      partial_comb2[r] = compress(partial_comb1[r][2*WIDTH-1:WIDTH], partial_comb1[r][WIDTH-1:0], ~last1[r]);
       partial_comb2_rounded[r] = compress(partial_comb2[r][2*WIDTH-1:WIDTH], partial_comb2[r][WIDTH-1:0], WIDTH'(2));
       partial_comb3[r] = compress(partial_comb2[r][2*WIDTH-1:WIDTH], partial_comb2[r][WIDTH-1:0], ~last2[r]);
       partial_round[r] = compress(partial_comb3[r][2*WIDTH-1:WIDTH], partial_comb3[r][WIDTH-1:0], WIDTH'(7));
-      comb1[r] = comb_input[r] - last0[r];
-      comb2[r] = partial_comb2_rounded[r][2*WIDTH-1:WIDTH] + partial_comb2_rounded[r][WIDTH-1:0];
-      rounded[r] = partial_round[r][2*WIDTH-1:WIDTH] + partial_round[r][WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      for (int r = 0; r < 2; r++) begin
+        integrator2[r][comb_carrier] <= sum2[r];
+        integrator3[r][comb_carrier] <= sum3[r];
+      end
+    end
+  end
+
+  logic                    comb_valid;
+  logic [1:0]              output_carrier;
+  logic [2:0]              output_phase;
+  logic                    output_first_word;
+  logic [1:0][WIDTH-1:0]   comb_input;
+  logic [1:0][2*WIDTH-1:0] comb1;
+  logic [1:0][2*WIDTH-1:0] comb2;
+  logic [1:0][2*WIDTH-1:0] comb3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      comb_valid <= 1'b0;
+    else
+      comb_valid <= comb_due;
+  end
+
+  always_ff @(posedge clk) begin
+    output_carrier <= comb_carrier;
+    output_phase <= comb_phase;
+    output_first_word <= comb_first;
+    comb_input <= sum3;
+    comb1 <= partial_comb1;
+    comb2 <= partial_comb2_rounded;
+    comb3 <= partial_round;
+  end
+
+  // Comb write back and rounding
+  logic [1:0][WIDTH-1:0] difference1;
+  logic [1:0][WIDTH-1:0] difference2;
+  logic [1:0][WIDTH-1:0] rounded;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      difference1[r] = comb1[r][2*WIDTH-1:WIDTH] + comb1[r][WIDTH-1:0] + WIDTH'(1);
+      difference2[r] = comb2[r][2*WIDTH-1:WIDTH] + comb2[r][WIDTH-1:0];
+      rounded[r] = comb3[r][2*WIDTH-1:WIDTH] + comb3[r][WIDTH-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (comb_valid) begin
       for (int r = 0; r < 2; r++) begin
-        delay0[r][comb_carrier] <= comb_input[r];
-        delay1[r][comb_carrier] <= comb1[r];
-        delay2[r][comb_carrier] <= comb2[r];
+        delay0[r][output_carrier] <= comb_input[r];
+        delay1[r][output_carrier] <= difference1[r];
+        delay2[r][output_carrier] <= difference2[r];
       end
     end
   end
@@ -174,9 +223,9 @@ module rxfe_cic (
   end
 
   always_ff @(posedge clk) begin
-    cic_carrier <= comb_carrier;
-    cic_phase <= comb_phase;
-    cic_first <= comb_first;
+    cic_carrier <= output_carrier;
+    cic_phase <= output_phase;
+    cic_first <= output_first_word;
     cic_i <= rounded[0][WIDTH-1:3];
     cic_q <= rounded[1][WIDTH-1:3];
   end

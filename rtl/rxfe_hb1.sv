@@ -80,7 +80,9 @@ module rxfe_hb1
     end
   end
 
-  assign hb2_issue = stage[LATENCY-6];
+  // HB2 starts on edge A+5. It takes our output on its own edge A+8, the edge
+  // after the output register loads.
+  assign hb2_issue = stage[4];
 
   // Read slot r on edge A+1+r, write slot r on edge A+3+r
   logic [1:0] read_slot;

@@ -155,21 +155,23 @@ module rxfe_hb2 (
 
   assign write_data = write_late ? late_word[write_slot] : early_word[write_slot];
 
-  // Pre-add, then one pair a cycle into the multipliers. The pair load and the
-  // accumulator start take their selects from their own copies of stage[5] and
-  // stage[7], because stage bits reach across the whole unit.
+  // Pre-add, then one pair a cycle into the multipliers. The pair selects and
+  // the accumulator start come from their own copies of stage[5], stage[7] and
+  // stage[8], because stage bits reach across the whole unit.
   logic pair_load;
+  logic last_pair;
   logic sum_start;
 
   always_ff @(posedge clk) begin
     pair_load <= stage[4];
     sum_start <= stage[6];
+    last_pair <= stage[7];
   end
 
-  logic [3:0][31:0]         near;
-  logic [3:0][31:0]         far;
-  logic [3:0][16:0]         pair_i;
-  logic [3:0][16:0]         pair_q;
+  logic [2:0][31:0]         near;
+  logic [2:0][31:0]         far;
+  logic [2:0][16:0]         pair_i;
+  logic [2:0][16:0]         pair_q;
   logic signed [16:0]       centre_round_i;
   logic signed [16:0]       centre_round_q;
 
@@ -179,20 +181,35 @@ module rxfe_hb2 (
   assign far[1] = bank[1][31:0];
   assign near[2] = bank[3][31:0];
   assign far[2] = bank[1][63:32];
-  assign near[3] = job_sample;
-  assign far[3] = bank[0][31:0];
+
+  // The new sample is only in the last pair, so the job starts before HB1 has
+  // its output and adds it on edge A+8. EE[6] is copied aside because the next
+  // job refills bank word 0 on edge A+6.
+  logic [31:0] oldest;
+  logic [16:0] newest_pair_i;
+  logic [16:0] newest_pair_q;
+
+  always_ff @(posedge clk) begin
+    if (pair_load)
+      oldest <= bank[0][31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    newest_pair_i <= 17'($signed(job_sample[31:16]) + $signed(oldest[31:16]));
+    newest_pair_q <= 17'($signed(job_sample[15:0]) + $signed(oldest[15:0]));
+  end
 
   always_ff @(posedge clk) begin
     if (pair_load) begin
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 3; p++) begin
         pair_i[p] <= 17'($signed(near[p][31:16]) + $signed(far[p][31:16]));
         pair_q[p] <= 17'($signed(near[p][15:0]) + $signed(far[p][15:0]));
       end
       centre_round_i <= $signed(bank[0][63:48]) + 17'sd1;
       centre_round_q <= $signed(bank[0][47:32]) + 17'sd1;
     end else begin
-      pair_i <= {17'd0, pair_i[3:1]};
-      pair_q <= {17'd0, pair_q[3:1]};
+      pair_i <= {17'd0, pair_i[2], last_pair ? newest_pair_i : pair_i[1]};
+      pair_q <= {17'd0, pair_q[2], last_pair ? newest_pair_q : pair_q[1]};
     end
   end
 
