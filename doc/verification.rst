@@ -33,7 +33,7 @@ Runs
    * - ``test=rounding``
      - HB1 pairs programmed to +1 and -1 with large slow tones, so that HB1 sums sit next to a rounding step; every output bit-exact
    * - ``test=cadence``
-     - lane samples every four edges, ``FIFO_LEVEL`` at 16, 4 and 27, dense epochs; every output bit-exact
+     - lane samples every four edges, ``FIFO_LEVEL`` at 16, 4 and 27, dense epochs, and carriers restarted in ADC pauses while the others run, starting on every phase mod 8; every output bit-exact
    * - ``test=stream``
      - stalls released under ready patterns with at most two ready edges in three, where every ready edge must move a sample; a carrier disabled during a stall, next in line or shown
 
@@ -52,8 +52,8 @@ The model writes the vector files of a case into ``tb/vectors/`` (``python3 mode
     The expected outputs, each as ``L C IIII QQQQ`` (lane, carrier, 16-bit I and Q). Lines of one lane and carrier are in the order in which that carrier's samples leave the block. The order between carriers is not checked.
 
 ``CASE.info``
-    ``outputs N`` (the number of lines in ``CASE.exp``) and ``cycles N`` (the number of stimulus words), for the bench's own bookkeeping.
+    ``outputs N`` (the number of lines in ``CASE.exp``) and ``cycles N`` (the number of stimulus words), for the bench's own bookkeeping, and ``enable C M L`` lines: at stimulus cycle C the bench writes ``ENABLE`` = M over the ring, and the write must be answered before cycle L.
 
 The first stimulus cycle is the first lane sample (*s* = 0) of both lanes, so the bench must not drive an ADC valid between reset and the end of the configuration. The demodulator is always ready in a vector case. The bench keeps the core clock running after the last stimulus word until every expected output has arrived, or the watchdog fires.
 
-Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``cadence_16``, ``cadence_4`` and ``cadence_27``. They are generated files: ``model/make_vectors.py`` rewrites them all, and CI checks that they equal what it writes.
+Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``cadence_16``, ``cadence_4``, ``cadence_27`` and ``restart``. They are generated files: ``model/make_vectors.py`` rewrites them all, and CI checks that they equal what it writes.

@@ -9,7 +9,7 @@ import sys
 
 import numpy as np
 
-from rxfe_model import (CARRIERS, HB1_DEFAULT, LANES, MASK32, MASK48, ModelError, Rxfe,
+from rxfe_model import (CARRIERS, HB1_DEFAULT, LANES, MASK32, MASK48, ModelError, Result, Rxfe,
                         elastic_schedule, pack_word, split_words)
 
 ADC_RATE = 245.76e6
@@ -324,6 +324,70 @@ def cadence(name, seed, fifo_level):
     return case, words, times, None
 
 
+def restart():
+    """Carriers restarted in ADC pauses while the others keep their histories, at the fastest cadence."""
+    case = Case('restart', seed=8808, cycles=0, enable=0xFF)
+    rng = case.rng
+    rates = [rate_word(r) for r in (4.5e-6, -11.0e-6, 17.5e-6, -2.25e-6)]
+
+    # Ramps whose low 16 bits are 4 mod 8, so that R[15:0] moves on every output and often carries into R[16]
+    rate_ramps = [int(rng.integers(-RAMP_LIMIT, RAMP_LIMIT + 1)) & ~0x7 | 0x4 for _ in range(CARRIERS)]
+    case.program_carriers(rates, rate_ramps, [0] * CARRIERS)
+
+    # Carriers 0 and 1 sit 5 MHz above their NCO and carry most of the power, so their outputs are steep and a
+    # small error in the delay fraction reaches the output bits
+    case.power_checked = False
+    case.offsets = [offset + (5.0e6 if carrier < 2 else 0.0) for carrier, offset in enumerate(case.offsets)]
+    case.levels = [700.0, 700.0, 200.0, 200.0]
+
+    # Runs of lane samples four edges apart, with pauses long enough for two register writes each. The restarts
+    # begin on every lane sample phase mod 8, and lane 1 carriers 0 and 1 run through, so their ramps build up
+    # over the whole case.
+    runs = [(5003, 0x42), (3001, 0x85), (3002, 0x4A), (3003, 0xC4), (3006, 0x09), (3003, 0x86), (3006, 0x4C),
+            (3005, 0x83), (14001, 0)]
+    pause = 2600
+    times = [[], []]
+    pauses = []
+    restarted = []
+    edge = 0
+    for count, mask in runs:
+        for lane in range(LANES):
+            times[lane] += [edge + 4 * k + lane for k in range(count)]
+        edge += 4 * count + 40
+        if mask:
+            pauses.append(edge)
+            restarted.append(mask)
+            edge += pause
+    case.cycles = edge
+
+    for start, mask in zip(pauses, restarted):
+        case.extra_info += [f'enable {start + 100:x} {0xFF & ~mask:02x} {start + pause - 300:x}',
+                            f'enable {start + 1300:x} ff {start + pause - 300:x}']
+    case.restarts = list(zip(pauses, restarted))
+    case.samples = case.signals([len(t) for t in times])
+    words = stimulus(rng, case.cycles, times, case.samples)
+    return case, words, times, None
+
+
+def restart_outputs(case, model, result):
+    """Replace the outputs of restarted carriers by those of each run from its own start."""
+    outputs = result.outputs
+    for pause, mask in case.restarts:
+        for lane in range(LANES):
+            times = result.accept_times[lane]
+            first = bisect.bisect_left(times, pause)
+            for carrier in range(CARRIERS):
+                if not mask >> (4 * lane + carrier) & 1:
+                    continue
+                outputs = [o for o in outputs
+                           if not (o.lane == lane and o.carrier == carrier and o.edge > pause)]
+                again = Result([], result.accept_times, result.early, result.loads)
+                model.run_carrier(again, lane, carrier, case.samples[lane], start=first)
+                outputs += again.outputs
+    outputs.sort(key=lambda o: (o.edge, o.lane, o.carrier))
+    result.outputs = outputs
+
+
 def rounding():
     """Slow tones and HB1 pairs of +1 and -1, so that HB1 sums sit near a rounding step."""
     case = Case('rounding', seed=6606, cycles=11000, enable=0xFF)
@@ -472,7 +536,7 @@ def main():
     parser.add_argument('--hb1-taps', type=int, default=23, choices=sorted(HB1_DEFAULT))
     parser.add_argument('cases', nargs='*',
                         default=['workload', 'adc_early', 'epoch_sweep', 'drift', 'rounding',
-                                 'cadence_16', 'cadence_4', 'cadence_27'])
+                                 'cadence_16', 'cadence_4', 'cadence_27', 'restart'])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     Case.hb1_taps = args.hb1_taps
@@ -481,13 +545,16 @@ def main():
                 'drift': drift, 'rounding': rounding,
                 'cadence_16': lambda: cadence('cadence_16', 7707, 16),
                 'cadence_4': lambda: cadence('cadence_4', 7708, 4),
-                'cadence_27': lambda: cadence('cadence_27', 7709, 27)}
+                'cadence_27': lambda: cadence('cadence_27', 7709, 27),
+                'restart': restart}
     for name in args.cases:
         case, words, times, drops = builders[name]()
         model, result = case.simulate(words)
 
         if result.accept_times != times:
             raise ModelError(f'{name}: accepted samples differ from the intended cadence')
+        if name == 'restart':
+            restart_outputs(case, model, result)
         if drops is not None and sum(result.early) != drops:
             raise ModelError(f'{name}: {sum(result.early)} valids dropped, {drops} placed')
         if name == 'epoch_sweep':

@@ -47,3 +47,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      - 26,595 (58%)
+   * - :doc:`place_3`
+     - placement (pipelined RTL)
+     - -36.4 (func)
+     - -2,701 (func)
+     - -11.5
+     -
+     -
+     - 27,327 (60%)

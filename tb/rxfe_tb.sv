@@ -941,6 +941,9 @@ module rxfe_tb;
   longint info_outputs = 0;
   longint info_cycles = 0;
   int cfg_enable = 0;
+  longint enable_cycle[$];
+  int enable_mask[$];
+  longint enable_limit[$];
 
   task automatic read_info(string name);
     int file = $fopen({VECTOR_DIR, name, ".info"}, "r");
@@ -950,10 +953,21 @@ module rxfe_tb;
     if (file == 0) fatal($sformatf("cannot open %s%s.info", VECTOR_DIR, name));
     info_outputs = -1;
     info_cycles = -1;
+    enable_cycle.delete();
+    enable_mask.delete();
+    enable_limit.delete();
     while ($fgets(line, file) > 0) begin
+      longint mask;
+      longint limit;
       if ($sscanf(line, "%s %h", key, value) != 2) continue;
       if (key == "outputs") info_outputs = value;
       if (key == "cycles") info_cycles = value;
+      if (key == "enable") begin
+        if ($sscanf(line, "%s %h %h %h", key, value, mask, limit) != 4) fatal($sformatf("%s.info: bad line '%s'", name, line));
+        enable_cycle.push_back(value);
+        enable_mask.push_back(int'(mask));
+        enable_limit.push_back(limit);
+      end
     end
     $fclose(file);
     if (info_outputs < 0 || info_cycles < 0) fatal($sformatf("%s.info lacks outputs or cycles", name));
@@ -1074,6 +1088,16 @@ module rxfe_tb;
     stim_time = (info_cycles + 20000) * core_period;
     deadline = $realtime + stim_time + 20000.0;
     start_stim(name);
+
+    // Enable changes fall in ADC pauses, and each must be in force before the pause ends
+    foreach (enable_cycle[k]) begin
+      wait_stim_cycle(enable_cycle[k]);
+      write_register(ADDR_ENABLE, enable_mask[k]);
+      if (core_cycle - stim_start_edge >= enable_limit[k])
+        fatal($sformatf("%s: ENABLE write %02h answered at stim cycle %0d, after the pause", name, enable_mask[k],
+                        core_cycle - stim_start_edge));
+    end
+
     wait_stim_done();
     if (stim_words != info_cycles)
       error($sformatf("%s.stim has %0d words, %s.info says %0d", name, stim_words, name, info_cycles));
@@ -1559,7 +1583,7 @@ module rxfe_tb;
 
   // Each case runs from its own reset, so that lane sample 0 is the first stimulus cycle again
   task automatic test_cadence();
-    string cases[3] = '{"cadence_16", "cadence_4", "cadence_27"};
+    string cases[4] = '{"cadence_16", "cadence_4", "cadence_27", "restart"};
     foreach (cases[k]) begin
       if (k > 0) begin
         ring_wait_idle();

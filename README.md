@@ -11,22 +11,39 @@ Figures come from the runs named in the last column (see [runs/](runs/index.rst)
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | signoff bench, `test=workload` |
-| Logic cells (buffers and ties aside) | planned 50,000, ceiling 100,000 (size check 150,000) | 139,190 | `runs/hb1_taps.rst` |
+| Logic cells (buffers and ties aside) | planned 50,000, ceiling 100,000 (size check 150,000) | 138,205 (missed against the plan) | `runs/place_3.rst` |
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
-| Setup WNS at placement (func, slow corner, 909 ps, 5% OCV, 30 ps uncertainty) | no worse than -45 ps | -283.7 ps (missed) | `runs/place_2.rst` |
-| Setup at placement, shift mode (10 ns) | met | +772.4 ps | `runs/place_2.rst` |
-| Hold at placement (fast corner), before hold repair | met after the clock tree | -11.4 ps | `runs/place_2.rst` |
-| SLVT share | at most 35% of cells | 24.8% at placement | `runs/place_2.rst` |
+| Setup WNS at placement (func, slow corner, 909 ps, 5% OCV, 30 ps uncertainty) | no worse than -45 ps | -36.4 ps | `runs/place_3.rst` |
+| Setup at placement, shift mode (10 ns) | met | +716.3 ps | `runs/place_3.rst` |
+| Hold at placement (fast corner), before hold repair | met after the clock tree | -11.5 ps | `runs/place_3.rst` |
+| SLVT share | at most 35% of cells | 21.7% at placement | `runs/place_3.rst` |
 | Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
-| Cell area after placement | | 26,595 um2, 58% of the core | `runs/place_2.rst` |
+| Cell area after placement | | 27,327 um2, 60% of the core | `runs/place_3.rst` |
 | Coverage, lines and branches | 90% | pass | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass | signoff mutants |
 
 ## Status
 
-Closed: the specification and reference model, the full RTL, the testbench (nine runs, bit-exact against the model, passing `signoff run --only lock,design,bench`), coverage and mutants, the four-state reset simulation, `HB1_TAPS` from the first synthesis.
+The figures above come from the runs in `runs/` on the RTL of the commit that added `runs/place_3.rst`, the latest commit to change `rtl/` (see `git log -- rtl runs/place_3.rst`).
 
-Open: placement timing, the clock tree, routing, the full sign-off run, power and IR drop, hand-off views and the kit-update ECO. Every open sign-off item stands in `signoff/pending` with its figure. The design is not signed off.
+Closed:
+- specification (`doc/`), bit-exact reference model and its vector cases
+- full RTL of every unit at `HB1_TAPS` = 23, chosen from the first synthesis count
+- testbench written from the specification: twelve runs, bit-exact against the model, passing `signoff run --only lock,design,bench` (`bench_carrier_msps` 30.72)
+- coverage (90% of lines and branches) and mutants (27 of 30, 17 of 20 in control), both in CI
+- four-state reset simulation in Icarus, with its failing case
+- constraints for `func` and `shift`, passing `signoff run --early` on the placed database
+- our own floorplan, grid, scan (16 chains) and placement stages; placed at 909 ps with functional WNS -36.4 ps and shift timing met
+- floorplan and scan check in CI, with its failing cases
+
+Open:
+- Size: 138,205 logic cells against the planned 50,000 (the size check allows 150,000). The multipliers, built from plain gates, make up most of it (`runs/hb1_taps.rst`).
+- Clock tree, routing, GDS, the full sign-off run, power and IR drop, and the hand-off views. The stages exist (`flow/cts.tcl`, `route.tcl`, `finish.tcl`, `views*.tcl`) and ran clean on a small stand-in block only. A trial tree on the real database left 11 transit-fence registers without a clock, which is not understood yet.
+- Kit-update ECO.
+- Mutants that survive (they pass the bars, and each has had a better test tried): an output buffer's idle read enable and a clock gate's test enable, which a functional bench cannot see; three HB2 job and fill registers and the elastic FIFO's same-edge arrival term, which no stimulus stated from the specification reached.
+- The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
+
+Every open sign-off item stands in `signoff/pending`. The design is not signed off.
 
 ## Tools
 
