@@ -24,7 +24,7 @@ Figures come from the runs named in the last column (see [runs/](runs/index.rst)
 
 ## Status
 
-The figures above come from the runs in `runs/` on the RTL of the commit that added `runs/place_3.rst`, the latest commit to change `rtl/` (see `git log -- rtl runs/place_3.rst`).
+The synthesis and placement figures come from commit 9e3725b (RTL, constraints and flow unchanged since). The bench, coverage and mutant figures come from commit 55475db, which added the restart case to the bench.
 
 Closed:
 - specification (`doc/`), bit-exact reference model and its vector cases
