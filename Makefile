@@ -4,10 +4,11 @@ THREADS ?= 8
 PLACED ?= build/rxfe/4_1_global_place.odb
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
-.PHONY: help ci vectors model-test bench mutants fourstate check-floorplan scan-shift
+.PHONY: help ci signoff vectors model-test bench mutants fourstate check-floorplan scan-shift check-layout layout-cases
 
 help:
 	@echo "make ci              the checks that run on every landing"
+	@echo "make signoff         the block to GDS and views, the full sign-off run and our own checks"
 	@echo "make vectors         regenerate tb/vectors from the reference model"
 	@echo "make bench           signoff lock, design and bench groups"
 	@echo "make mutants         signoff coverage and mutants"
@@ -15,6 +16,8 @@ help:
 	@echo "make synth | floorplan | pdn | place | picture   the flow, stage by stage"
 	@echo "make check-floorplan floorplan and scan check on the placed database, and its failing cases"
 	@echo "make scan-shift      shift a pattern through every chain of the placed netlist"
+	@echo "make cts | grt | route | final | views   the back end, stage by stage"
+	@echo "make check-layout    SLVT share, clock tree and transit stages on the final database"
 
 -include flow/flow.mk
 -include flow/backend.mk
@@ -40,7 +43,17 @@ check-floorplan:
 	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) check-floorplan case-layout case-settings
 
 scan-shift:
-	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) scan-shift-sim case-chain-cut
+	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) WORK=build/scan/$(basename $(notdir $(PLACED))) \
+	  scan-shift-sim case-chain-cut
 
 ci:
 	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh
+
+check-layout:
+	$(MAKE) -f tests/cases/layout_checks.mk check-layout
+
+layout-cases:
+	$(MAKE) -f tests/cases/layout_checks.mk layout-cases

@@ -217,6 +217,31 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 
 Scan has 16 chains, 15 on ``core_clk`` and one on ``ring_clk``. No chain crosses a domain or ends on the first stage of a synchronizer. Register groups that share an enable are clock gated with the kit's integrated clock gate, whose test enable is tied to ``test_mode``. The transit stages have no reset and no clock gate.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one register tree. The tree builder works from the clock port on the west edge, with ``BUFx12`` for the trunk and ``BUFx8`` at the leaves, and clusters the registers by location. The macros' clock pins are taken off the clock net while the tree is built and then hung on leaf buffers of their own below the nearest register leaf. Otherwise the tree builder gives the macros a tree of their own, which was clocked well ahead of the registers. The clock gates get their own small trees below them, which the tree builder balances against the free registers by delay buffers.
+
+The layout check (``scripts/check_layout.tcl``) holds the final tree, in functional mode with extracted parasitics, to these bars over every register and macro clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Reason
+   * - insertion delay, slow corner
+     - 450 ps
+     - 5% OCV on the unshared part of two such paths costs at most 45 ps of the 909 ps cycle
+   * - skew, slow corner
+     - 120 ps
+     - the placed datapath kept about 13% of the cycle for it
+   * - skew, fast corner
+     - 80 ps
+     - hold repair buffers grow with the skew, and the macro inputs already need about 50 ps each
+
+The sign-off command holds the registers on port paths closer, to the mean arrival, so the port budgets stay as the interface specifies. Scan shift uses the same tree.
+
 Floorplan
 ---------
 

@@ -151,6 +151,7 @@ foreach {buffer macro_pin} $macro_buffers {
 # The SDC measures the mean clock arrival once the tree exists, so it is read
 # again before any timing repair.
 read_constraints
+source flow/rxfe_tree.sdc
 estimate_parasitics -placement
 check_constraints
 report_stage_timing cts

@@ -39,6 +39,7 @@ picture: $(BUILD)/rxfe_place.png
 $(HASHES)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $($(shell echo $* | tr a-z A-Z)_INPUTS)); \
+	   $(foreach setting,$($(shell echo $* | tr a-z A-Z)_SETTINGS),echo "$(setting)";) \
 	   echo "dont_use $(DONT_USE_CELLS)"; openroad -version; yosys -V; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 

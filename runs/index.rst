@@ -55,3 +55,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      - 27,327 (60%)
+   * - :doc:`cts_1`
+     - clock tree, repaired
+     - -261.0
+     - -1,748
+     - -38.2
+     -
+     -
+     -

@@ -3,32 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 signoff_ok() {
-  local log=$1
-  shift
-  signoff run signoff/rxfe.toml "$@" 2>&1 | tee "$log"
-  local verdict
-  verdict=$(tail -1 "$log")
-  [[ $verdict == "SIGNOFF PARTIAL"* || $verdict == "SIGNOFF PASS"* || $verdict == "SIGNOFF OPEN"* ]]
+  signoff_verdict "$1" "PARTIAL PASS OPEN" "${@:2}"
 }
 
 mkdir -p build/ci
@@ -44,9 +22,4 @@ step "flow through global placement" make global_place
 step "signoff early on the placed database" signoff_ok build/ci/early.log -j "$threads" --early build/rxfe/4_1_global_place.odb --out build/signoff/ci_early
 step "floorplan and scan check" make check-floorplan
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci
