@@ -52,8 +52,21 @@ detailed_placement -max_displacement {500 100}
 # repaired once more on the legal placement.
 repair_timing -setup -repair_tns 100 -max_utilization 85
 detailed_placement -max_displacement {500 100}
-global_route -end_incremental -congestion_report_file $build/global_route_congestion_repair.rpt
+write_db $build/6_1_global_route_repaired.odb
+
+# Route again after repair
+# The incremental route after repair stopped on congestion (GRT-0116) where
+# the first route had none, because it does not run the extra rip-up passes.
+# If it leaves overflow, the repaired design is routed again from scratch.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/global_route_congestion_repair.rpt
 set overflow [overflow_count $build/global_route_congestion_repair.rpt]
+if {$overflow} {
+  puts "global route: $overflow overflowed gcells after the incremental route, routing again"
+  global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $build/global_route_congestion_repair.rpt
+  set overflow [overflow_count $build/global_route_congestion_repair.rpt]
+}
 if {$overflow} {
   write_db $build/6_1_global_route_overflow.odb
   fail "global route after repair left $overflow overflowed gcells"

@@ -63,3 +63,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`route_1`
+     - global route, repaired
+     - -128.0
+     - -9,945
+     - -4.7
+     - 0 (first route)
+     -
+     -
