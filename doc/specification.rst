@@ -328,3 +328,8 @@ Memories
      - ``rxfe_sram_1p_256x128``
 
 The wrappers tie the write mask high, since every write is a whole word. Reads are synchronous, with the data valid after the clock edge that samples the address. The design never reads and writes one address of a two-port macro on one edge, and the project's behavioural models (``macros/``) return X if that happens. The kit's views of these macros are typical only, so every figure that depends on their timing or power is an estimate.
+
+RTL freeze
+----------
+
+The RTL (``rtl/``, ``macros/`` and ``design.json``) is frozen at commit 9e3725b, from which the routed layout is built. The bench covers 99.5% of its lines and 99.3% of its branches (sign-off coverage check, run at commit 55475db with the bench as it stands). A later change to the RTL needs a reason from a report, a review or a failing test, and its commit names that reason.

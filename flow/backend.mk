@@ -25,7 +25,7 @@ FINAL_FILES := $(addprefix $(BUILD)/6_final.,odb def v gds spef)
 VIEW_FILES  := $(addprefix $(BUILD)/views/rxfe,.lef .v .sdc _views.sdc _pins.txt) \
                $(foreach corner,slow typical fast,$(BUILD)/views/rxfe_$(corner).lib $(BUILD)/views/rxfe_$(corner).spef)
 
-.PHONY: cts grt route final views
+.PHONY: cts grt route final views picture-route
 
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_global_route.odb
@@ -63,3 +63,10 @@ $(VIEW_FILES) &: $(HASHES)/views.sha
 	set -o pipefail; for corner in slow typical fast; do \
 	  RXFE_CORNER=$$corner $(call backend_openroad,$(BACKEND_THREADS)) flow/views_timing.tcl 2>&1 | tee $(BUILD)/views_$$corner.log || exit 1; \
 	done
+
+# Routed layout picture
+picture-route: $(BUILD)/rxfe_route.png
+
+$(BUILD)/rxfe_route.png: $(BUILD)/6_final.def flow/picture.py
+	set -o pipefail; QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/6_final.def \
+	  -rd png_file=$@ -rd width=1600 -rd height=1010 -rd routing=1 2>&1 | tee $(BUILD)/picture_route.log

@@ -1,4 +1,4 @@
-# Placed layout to PNG with KLayout: klayout -zz -r flow/picture.py -rd def=... -rd png=...
+# Layout to PNG with KLayout: klayout -zz -r flow/picture.py -rd def_file=... -rd png_file=... [-rd routing=1]
 import os
 import klayout.db as db
 import klayout.lay as lay
@@ -13,10 +13,12 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
 
-# Cells and macros only: the grid's straps would cover everything
+# Cells and macros, and signal wires when asked: the grid's straps would cover everything
 options.lefdef_config.produce_special_routing = False
-options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_routing = globals().get("routing", "0") == "1"
 options.lefdef_config.produce_pins = False
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
 
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)

@@ -44,8 +44,23 @@ Pin access took 5.5 minutes. The first global route converged without overflow a
 
 Setup repair on global-route parasitics resized 2,754 cells (2,156 of them to a faster threshold voltage), inserted 220 buffers and swapped pins on 273 cells, in about 15 minutes. Hold repair found 852 endpoints and left one macro write-data pin 4.0 ps short (``lane0.halfband.g_history[3].history.memory/wdata_in[59]``, ``RSZ-0064``).
 
-The first attempt lost its database at the end, where the incremental route after repair stopped with ``GRT-0116 Global routing finished with congestion``. The stage now saves the repaired database first and routes with congestion allowed. That run ended with ``GRT-0115 Global routing finished with congestion``, but the incremental route writes no congestion report, so the stage's overflow count read zero and detailed routing started. A fresh global route of the same repaired database, run on its own, converged with no overflow (30.4% used, 1,324,150 um). The stage's overflow check must be changed to read the router's own count. Until then it can pass a congested incremental route, and this is listed as open.
+The first attempt lost its database at the end, where the incremental route after repair stopped with ``GRT-0116 Global routing finished with congestion``. The second saved the repaired database first and routed with congestion allowed. It ended with ``GRT-0115 Global routing finished with congestion``, but the incremental route writes no congestion report, so the stage's overflow count read zero and detailed routing started on it. A fresh global route of the same repaired database, run on its own, converged with no overflow (30.4% used, 1,324,150 um).
 
 The incremental route also took setup from met to -128.0 ps, in the output buffers' write pointers of lane 1 and the lane 0 HB1 product rows, with the ring node's input words behind them. These paths were not repaired again before detailed routing.
 
 After this run the SLVT share is 21.8% of 167,196 cells. With wires estimated from placement, the layout check measured at most 422.4 ps of insertion delay and 86.8 ps of skew at the slow corner, and 53.0 ps of skew at the fast one. The transit stages sit in their fences, 128.53 and 126.76 um apart.
+
+Detailed route
+--------------
+
+Detailed routing started from the second global route. At 12 threads the router's memory reached 32.8 GB a third into its first pass and was still growing by about 8 GB for each tenth, so the run was stopped before it could exhaust the 48 GB machine. At 8 threads it grew the same way (15.9 GB at a tenth, 25.9 GB at a fifth), so the memory does not depend on the thread count. The first pass then took 34 minutes and peaked at 44.2 GB::
+
+    [INFO DRT-0199]   Number of violations = 47075.
+    [INFO DRT-0267] cpu time = 04:16:13, elapsed time = 00:33:47, memory = 42767.67 (MB), peak = 44218.30 (MB)
+
+The second pass ran at about five minutes for each tenth, so the router would have needed several more hours. The run was stopped without a routed database.
+
+Changes for the next run
+------------------------
+
+The global-route stage now lets the router itself judge overflow (it stops with ``GRT-0116`` unless congestion is allowed) and routes the whole design again after each repair round, with at most two rounds, until setup is met on global-route parasitics. M2 keeps 45% of its capacity instead of 55%, to move wires to the nearly empty upper layers and start the detailed router from fewer violations.

@@ -15,30 +15,42 @@ Figures come from the runs named in the last column (see [runs/](runs/index.rst)
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
 | Setup WNS at placement (func, slow corner, 909 ps, 5% OCV, 30 ps uncertainty) | no worse than -45 ps | -36.4 ps | `runs/place_3.rst` |
 | Setup at placement, shift mode (10 ns) | met | +716.3 ps | `runs/place_3.rst` |
-| Hold at placement (fast corner), before hold repair | met after the clock tree | -11.5 ps | `runs/place_3.rst` |
-| SLVT share | at most 35% of cells | 21.7% at placement | `runs/place_3.rst` |
+| Setup WNS after global route and repair (flow SDC, slow corner) | met | -128.0 ps after the incremental route (+0.004 ps before it) | `runs/route_1.rst` |
+| Hold WNS after global route and repair (fast corner) | met | -4.7 ps | `runs/route_1.rst` |
+| Global-route overflow | none | none on the first route; an unknown amount on the incremental route after repair | `runs/route_1.rst` |
+| Routed database, DRC, GDS, full sign-off run | SIGNOFF PASS | not reached: detailed route stopped after its first pass (47,075 violations) | `runs/route_1.rst` |
+| SLVT share | at most 35% of cells | 21.8% of 167,196 cells after global route | `runs/route_1.rst`, layout check |
+| Clock insertion delay, slow corner | at most 450 ps | 422.4 ps (wires estimated) | `runs/route_1.rst`, layout check |
+| Clock skew over registers and macros | at most 120 ps slow, 80 ps fast | 86.8 ps slow, 53.0 ps fast (wires estimated) | `runs/route_1.rst`, layout check |
+| Transit stages | three stages, 127.43 um apart, in their fences | in their fences, 128.53 and 126.76 um apart | layout check |
 | Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
 | Cell area after placement | | 27,327 um2, 60% of the core | `runs/place_3.rst` |
-| Coverage, lines and branches | 90% | pass | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass | signoff mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.3% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants |
 
 ## Status
 
-The synthesis and placement figures come from commit 9e3725b (RTL, constraints and flow unchanged since). The bench, coverage and mutant figures come from commit 55475db, which added the restart case to the bench.
+The synthesis and placement figures come from commit 9e3725b (RTL, constraints and flow unchanged since). The bench, coverage and mutant figures come from commit 55475db, which added the restart case to the bench. The clock-tree figures come from commit f64b949 and the global-route figures and layout checks from commit f66aee1.
+
+RTL freeze is declared at commit 9e3725b (see the specification, RTL freeze).
 
 Closed:
 - specification (`doc/`), bit-exact reference model and its vector cases
 - full RTL of every unit at `HB1_TAPS` = 23, chosen from the first synthesis count
 - testbench written from the specification: twelve runs, bit-exact against the model, passing `signoff run --only lock,design,bench` (`bench_carrier_msps` 30.72)
-- coverage (90% of lines and branches) and mutants (27 of 30, 17 of 20 in control), both in CI
+- coverage (99.5% of lines, 99.3% of branches) and mutants (27 of 30, 17 of 20 in control), both in CI
 - four-state reset simulation in Icarus, with its failing case
 - constraints for `func` and `shift`, passing `signoff run --early` on the placed database
 - our own floorplan, grid, scan (16 chains) and placement stages; placed at 909 ps with functional WNS -36.4 ps and shift timing met
 - floorplan and scan check in CI, with its failing cases
+- clock tree on the full block, with the macros hung on the register tree (`runs/cts_1.rst`)
+- layout check of our own (`make check-layout`): SLVT share, clock insertion delay and skew over every register and macro clock pin, and the transit stages, each with a failing case (`make layout-cases`)
 
 Open:
+- Detailed routing, fill, GDS, the full sign-off run in both modes, power and IR drop, and the hand-off views. The stages and `make signoff` exist; detailed routing of the full block needs several hours and about 44 GB, and did not finish in this pass (`runs/route_1.rst`).
+- The global-route stage has been changed since its last run: it now lets the router judge overflow and repairs again after a full reroute. Its first run with these changes has not finished.
+- Clock skew is measured with estimated wires only, and in functional mode only, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 in shift mode.
 - Size: 138,205 logic cells against the planned 50,000 (the size check allows 150,000). The multipliers, built from plain gates, make up most of it (`runs/hb1_taps.rst`).
-- Clock tree, routing, GDS, the full sign-off run, power and IR drop, and the hand-off views. The stages exist (`flow/cts.tcl`, `route.tcl`, `finish.tcl`, `views*.tcl`) and ran clean on a small stand-in block only. A trial tree on the real database left 11 transit-fence registers without a clock, which is not understood yet.
 - Kit-update ECO.
 - Mutants that survive (they pass the bars, and each has had a better test tried): an output buffer's idle read enable and a clock gate's test enable, which a functional bench cannot see; three HB2 job and fill registers and the elastic FIFO's same-edge arrival term, which no stimulus stated from the specification reached.
 - The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
@@ -61,6 +73,9 @@ The test command is `make ci`, which runs the model tests, the bench, coverage a
 | `make fourstate` | four-state reset simulation, and its failing case |
 | `make place` | ORFS synthesis and our own floorplan, power grid, scan and placement stages, in `build/rxfe/` |
 | `make check-floorplan` | floorplan and scan check on the placed database, and its failing cases |
+| `make cts`, `grt`, `route`, `final`, `views` | clock tree, global route, detailed route, fill and GDS with final timing in both modes, hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC, pin order) |
+| `make check-layout` | SLVT share, clock tree and transit stages on the final database; `make layout-cases` runs its failing cases |
+| `make signoff` | everything above from a clean checkout to GDS and views, then `signoff run` in full and our own checks; passes only on `SIGNOFF PASS` |
 
 ## Layout of the repository
 
