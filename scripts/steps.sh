@@ -25,8 +25,8 @@ signoff_verdict() {
   shift 2
   signoff run signoff/rxfe.toml "$@" 2>&1 | tee "$log"
   local verdict
-  verdict=$(tail -1 "$log")
-  [[ " $verdicts " == *" ${verdict#SIGNOFF } "* ]]
+  verdict=$(tail -1 "$log" | awk '$1 == "SIGNOFF" { print $2 }')
+  [[ -n $verdict && " $verdicts " == *" $verdict "* ]]
 }
 
 summary() {
