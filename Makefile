@@ -4,7 +4,7 @@ THREADS ?= 8
 PLACED ?= build/rxfe/4_1_global_place.odb
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
-.PHONY: help ci signoff vectors model-test bench mutants fourstate check-floorplan scan-shift check-layout layout-cases
+.PHONY: route-eco-case help ci signoff vectors model-test bench mutants fourstate check-floorplan scan-shift check-layout layout-cases
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -57,3 +57,12 @@ check-layout:
 
 layout-cases:
 	$(MAKE) -f tests/cases/layout_checks.mk layout-cases
+
+# The ECO stage must stop on a routed database without global routes
+route-eco-case:
+	mkdir -p build/eco_case
+	CASE_IN=build/rxfe/6_route.odb CASE_OUT=build/eco_case/6_route.odb \
+	  openroad -no_init -no_splash -threads 2 -exit tests/cases/route_eco_no_guides.tcl > build/eco_case/case.log 2>&1
+	! RXFE_BUILD=build/eco_case RXFE_THREADS=2 openroad -no_init -no_splash -threads 2 -exit flow/route_eco.tcl \
+	  > build/eco_case/route_eco.log 2>&1
+	grep -q "^FLOW FAIL: 6_route.odb holds no global routes" build/eco_case/route_eco.log

@@ -14,7 +14,9 @@ GRT_INPUTS   := $(BUILD)/5_cts.odb flow/global_route.tcl flow/rxfe_tree.sdc $(ST
 GRT_SETTINGS := threads=$(BACKEND_THREADS)
 ROUTE_INPUTS := $(BUILD)/6_1_global_route.odb flow/route.tcl $(STAGE_TCL)
 ROUTE_SETTINGS := threads=$(ROUTE_THREADS)
-FINAL_INPUTS := $(BUILD)/6_route.odb flow/finish.tcl flow/final_timing.tcl \
+ROUTE_ECO_INPUTS := $(BUILD)/6_route.odb flow/route_eco.tcl flow/rxfe_tree.sdc $(STAGE_TCL)
+ROUTE_ECO_SETTINGS := threads=$(ROUTE_THREADS)
+FINAL_INPUTS := $(BUILD)/6_2_route_eco.odb flow/finish.tcl flow/final_timing.tcl \
                 constraints/rxfe_func.sdc constraints/rxfe_shift.sdc $(STAGE_TCL)
 FINAL_SETTINGS := threads=$(BACKEND_THREADS)
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef \
@@ -25,11 +27,12 @@ FINAL_FILES := $(addprefix $(BUILD)/6_final.,odb def v gds spef)
 VIEW_FILES  := $(addprefix $(BUILD)/views/rxfe,.lef .v .sdc _views.sdc _pins.txt) \
                $(foreach corner,slow typical fast,$(BUILD)/views/rxfe_$(corner).lib $(BUILD)/views/rxfe_$(corner).spef)
 
-.PHONY: cts grt route final views picture-route
+.PHONY: cts grt route route-eco final views picture-route
 
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_global_route.odb
 route: $(BUILD)/6_route.odb
+route-eco: $(BUILD)/6_2_route_eco.odb
 final: $(FINAL_FILES)
 views: $(VIEW_FILES)
 
@@ -37,7 +40,8 @@ views: $(VIEW_FILES)
 $(HASHES)/cts.sha: | $(BUILD)/4_place.odb
 $(HASHES)/grt.sha: | $(BUILD)/5_cts.odb
 $(HASHES)/route.sha: | $(BUILD)/6_1_global_route.odb
-$(HASHES)/final.sha: | $(BUILD)/6_route.odb
+$(HASHES)/route_eco.sha: | $(BUILD)/6_route.odb
+$(HASHES)/final.sha: | $(BUILD)/6_2_route_eco.odb
 $(HASHES)/views.sha: | $(FINAL_FILES)
 
 # Clock tree, global route and detailed route
@@ -49,6 +53,10 @@ $(BUILD)/6_1_global_route.odb: $(HASHES)/grt.sha
 
 $(BUILD)/6_route.odb: $(HASHES)/route.sha
 	set -o pipefail; $(call backend_openroad,$(ROUTE_THREADS)) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+# Timing ECO on the routed database: repair, then route the changed nets
+$(BUILD)/6_2_route_eco.odb: $(HASHES)/route_eco.sha
+	set -o pipefail; $(call backend_openroad,$(ROUTE_THREADS)) flow/route_eco.tcl 2>&1 | tee $(BUILD)/route_eco.log
 
 # Final layout, then timing in both modes
 $(FINAL_FILES) &: $(HASHES)/final.sha

@@ -1,7 +1,7 @@
 # rxfe finishing: fill, final database, netlist, DEF, GDS and parasitics
 
 source flow/common.tcl
-read_db $build/6_route.odb
+read_db $build/6_2_route_eco.odb
 
 # Fill
 # Plain fillers only, because decaps placed after routing can break spacing

@@ -48,6 +48,7 @@ Closed:
 
 Open:
 - Detailed routing, fill, GDS, the full sign-off run in both modes, power and IR drop, and the hand-off views. The stages and `make signoff` exist; detailed routing of the full block needs several hours and about 44 GB, and did not finish in this pass (`runs/route_1.rst`).
+- A timing ECO stage (`flow/route_eco.tcl`, `make route-eco`) sits between detailed routing and finishing: it repairs setup and hold on extracted parasitics and routes only the changed nets. It has run end to end on a small trial database only, never on the full block.
 - The global-route stage has been changed since its last run: it now lets the router judge overflow and repairs again after a full reroute. Its first run with these changes has not finished.
 - Clock skew is measured with estimated wires only, and in functional mode only, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 in shift mode.
 - Size: 138,205 logic cells against the planned 50,000 (the size check allows 150,000). The multipliers, built from plain gates, make up most of it (`runs/hb1_taps.rst`).
@@ -73,7 +74,7 @@ The test command is `make ci`, which runs the model tests, the bench, coverage a
 | `make fourstate` | four-state reset simulation, and its failing case |
 | `make place` | ORFS synthesis and our own floorplan, power grid, scan and placement stages, in `build/rxfe/` |
 | `make check-floorplan` | floorplan and scan check on the placed database, and its failing cases |
-| `make cts`, `grt`, `route`, `final`, `views` | clock tree, global route, detailed route, fill and GDS with final timing in both modes, hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC, pin order) |
+| `make cts`, `grt`, `route`, `route-eco`, `final`, `views` | clock tree, global route, detailed route, timing ECO on the routed database, fill and GDS with final timing in both modes, hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC, pin order) |
 | `make check-layout` | SLVT share, clock tree and transit stages on the final database; `make layout-cases` runs its failing cases |
 | `make signoff` | everything above from a clean checkout to GDS and views, then `signoff run` in full and our own checks; passes only on `SIGNOFF PASS` |
 
