@@ -71,3 +71,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 (first route)
      -
      -
+   * - :doc:`route_2`
+     - global route, two repair rounds
+     - -52.8
+     - -7,033
+     - -3.0
+     - 0
+     -
+     -

@@ -15,14 +15,14 @@ Figures come from the runs named in the last column (see [runs/](runs/index.rst)
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
 | Setup WNS at placement (func, slow corner, 909 ps, 5% OCV, 30 ps uncertainty) | no worse than -45 ps | -36.4 ps | `runs/place_3.rst` |
 | Setup at placement, shift mode (10 ns) | met | +716.3 ps | `runs/place_3.rst` |
-| Setup WNS after global route and repair (flow SDC, slow corner) | met | -128.0 ps after the incremental route (+0.004 ps before it) | `runs/route_1.rst` |
-| Hold WNS after global route and repair (fast corner) | met | -4.7 ps | `runs/route_1.rst` |
-| Global-route overflow | none | none on the first route; an unknown amount on the incremental route after repair | `runs/route_1.rst` |
-| Routed database, DRC, GDS, full sign-off run | SIGNOFF PASS | not reached: detailed route stopped after its first pass (47,075 violations) | `runs/route_1.rst` |
-| SLVT share | at most 35% of cells | 21.8% of 167,196 cells after global route | `runs/route_1.rst`, layout check |
-| Clock insertion delay, slow corner | at most 450 ps | 422.4 ps (wires estimated) | `runs/route_1.rst`, layout check |
-| Clock skew over registers and macros | at most 120 ps slow, 80 ps fast | 86.8 ps slow, 53.0 ps fast (wires estimated) | `runs/route_1.rst`, layout check |
-| Transit stages | three stages, 127.43 um apart, in their fences | in their fences, 128.53 and 126.76 um apart | layout check |
+| Setup WNS after global route and two repair rounds (flow SDC, slow corner) | met | -52.8 ps, TNS -7.0 ns | `runs/route_2.rst` |
+| Hold WNS after global route and repair (fast corner) | met | -3.0 ps | `runs/route_2.rst` |
+| Global-route overflow | none | none (the router's own verdict) | `runs/route_2.rst` |
+| Routed database, DRC, GDS, full sign-off run | SIGNOFF PASS | not reached: the one detailed route, on the previous global route, was stopped after its first pass (47,075 violations) | `runs/route_1.rst` |
+| SLVT share | at most 35% of cells | 21.9% of 167,922 cells after global route | `runs/route_2.rst`, layout check |
+| Clock insertion delay, slow corner | at most 450 ps | 422.4 ps (wires estimated) | layout check after global route |
+| Clock skew over registers and macros | at most 120 ps slow, 80 ps fast | 86.8 ps slow, 53.0 ps fast (wires estimated) | layout check after global route |
+| Transit stages | three stages, 127.43 um apart, in their fences | in their fences, 128.53 and 126.76 um apart | layout check after global route |
 | Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
 | Cell area after placement | | 27,327 um2, 60% of the core | `runs/place_3.rst` |
 | Coverage, lines and branches | 90% | 99.5% and 99.3% | signoff coverage |
@@ -30,7 +30,7 @@ Figures come from the runs named in the last column (see [runs/](runs/index.rst)
 
 ## Status
 
-The synthesis and placement figures come from commit 9e3725b (RTL, constraints and flow unchanged since). The bench, coverage and mutant figures come from commit 55475db, which added the restart case to the bench. The clock-tree figures come from commit f64b949 and the global-route figures and layout checks from commit f66aee1.
+The synthesis and placement figures come from commit 9e3725b (RTL, constraints and flow unchanged since). The bench, coverage and mutant figures come from commit 55475db, which added the restart case to the bench. The clock-tree figures come from commit f64b949, the first detailed route from commit f66aee1, and the global-route figures and layout checks from commit edb6ffe.
 
 RTL freeze is declared at commit 9e3725b (see the specification, RTL freeze).
 
@@ -49,7 +49,7 @@ Closed:
 Open:
 - Detailed routing, fill, GDS, the full sign-off run in both modes, power and IR drop, and the hand-off views. The stages and `make signoff` exist; detailed routing of the full block needs several hours and about 44 GB, and did not finish in this pass (`runs/route_1.rst`).
 - A timing ECO stage (`flow/route_eco.tcl`, `make route-eco`) sits between detailed routing and finishing: it repairs setup and hold on extracted parasitics and routes only the changed nets. It has run end to end on a small trial database only, never on the full block.
-- The global-route stage has been changed since its last run: it now lets the router judge overflow and repairs again after a full reroute. Its first run with these changes has not finished.
+- Setup is 52.8 ps short after global route (lane 1 elastic FIFO write count, lane 1 mixer ring frequency, register read data), left to the timing ECO on the routed database.
 - Clock skew is measured with estimated wires only, and in functional mode only, because OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 in shift mode.
 - Size: 138,205 logic cells against the planned 50,000 (the size check allows 150,000). The multipliers, built from plain gates, make up most of it (`runs/hb1_taps.rst`).
 - Kit-update ECO.
