@@ -2,10 +2,10 @@
 
 # Thread counts are pinned because the repair and routing results depend on
 # them. They are hashed with each stage's inputs.
-# The router takes about 26 GB a fifth into its first pass, at 8 threads as at
-# 12, and the machine has 48 GB.
+# The router's first pass peaks near 46 GB at 8 threads as at 14, so it runs
+# alone on a 48 GB machine, with swap as a guard.
 BACKEND_THREADS := 8
-ROUTE_THREADS   := 8
+ROUTE_THREADS   := 14
 backend_openroad = RXFE_BUILD=$(BUILD) RXFE_THREADS=$(1) openroad -no_init -no_splash -threads $(1) -exit
 
 CTS_INPUTS   := $(BUILD)/4_place.odb flow/cts.tcl flow/rxfe_tree.sdc $(STAGE_TCL)

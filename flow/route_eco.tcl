@@ -94,9 +94,14 @@ foreach inst [$block getInsts] {
 # its new nets. The route_eco_estimate timing below is only a guide, because
 # in a trial the hold slack of 20.2 ps that it showed after a 20 ps repair
 # came out at 15.3 ps once the new nets were routed, so the margin is 10 ps.
+# Buffer removal is left out, because on the full block the incremental
+# global route stopped on a removed buffer's nets (GRT-0013, a net not
+# present in FastRouteCore structures when merged with its neighbour).
 set hold_margin 10
 run_step "global route" { global_route -start_incremental }
-run_step "setup repair" { repair_timing -setup -repair_tns 100 -max_utilization 85 }
+run_step "setup repair" {
+  repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
+}
 run_step "hold repair" {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 85
 }

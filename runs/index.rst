@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is at the slow corner (setup) and the fast corner (hold) with estimated wire parasitics, ideal clocks and scan flops in, in the flow SDC unless a mode is named. Overflow and DRC count need a global and a detailed route, which no run has reached yet.
+Every run that decided something, in order. Timing is at the slow corner (setup) and the fast corner (hold), in the flow SDC unless a mode is named, with scan flops in. Up to placement the clocks are ideal and the wires estimated. From the clock tree on the clocks are propagated, and from the detailed route on the wires are extracted.
 
 .. list-table::
    :header-rows: 1
@@ -78,4 +78,12 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - -3.0
      - 0
      -
+     -
+   * - :doc:`route_3`
+     - detailed route
+     - -135.9
+     - -4,237
+     - -5.6
+     - 0
+     - 0
      -

@@ -10,7 +10,7 @@ mkdir -p build/release
 threads=${SIGNOFF_THREADS:-12}
 
 step "layout to GDS and hand-off views" make final views
-step "signoff run, every check" signoff_verdict build/release/signoff.log "PASS" -j "$threads" --out build/signoff/full
+step "signoff run, every check" signoff_verdict build/release/signoff.log "PASS" -j "$threads" --record --out build/signoff/full
 step "layout checks" make check-layout
 step "layout checks fail on their cases" make layout-cases
 step "ECO stage stops on a database without global routes" make route-eco-case
