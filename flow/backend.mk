@@ -16,7 +16,10 @@ ROUTE_INPUTS := $(BUILD)/6_1_global_route.odb flow/route.tcl $(STAGE_TCL)
 ROUTE_SETTINGS := threads=$(ROUTE_THREADS)
 ROUTE_ECO_INPUTS := $(BUILD)/6_route.odb flow/route_eco.tcl flow/rxfe_tree.sdc $(STAGE_TCL)
 ROUTE_ECO_SETTINGS := threads=$(ROUTE_THREADS)
-FINAL_INPUTS := $(BUILD)/6_2_route_eco.odb flow/finish.tcl flow/final_timing.tcl \
+# Finishing starts from the timing ECO's database. FINAL_SOURCE=6_route
+# finishes the detailed route as it is, for a pass whose ECO stage did not end.
+FINAL_SOURCE ?= 6_2_route_eco
+FINAL_INPUTS := $(BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl flow/final_timing.tcl \
                 constraints/rxfe_func.sdc constraints/rxfe_shift.sdc $(STAGE_TCL)
 FINAL_SETTINGS := threads=$(BACKEND_THREADS)
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef \
@@ -41,7 +44,7 @@ $(HASHES)/cts.sha: | $(BUILD)/4_place.odb
 $(HASHES)/grt.sha: | $(BUILD)/5_cts.odb
 $(HASHES)/route.sha: | $(BUILD)/6_1_global_route.odb
 $(HASHES)/route_eco.sha: | $(BUILD)/6_route.odb
-$(HASHES)/final.sha: | $(BUILD)/6_2_route_eco.odb
+$(HASHES)/final.sha: | $(BUILD)/$(FINAL_SOURCE).odb
 $(HASHES)/views.sha: | $(FINAL_FILES)
 
 # Clock tree, global route and detailed route
@@ -60,7 +63,7 @@ $(BUILD)/6_2_route_eco.odb: $(HASHES)/route_eco.sha
 
 # Final layout, then timing in both modes
 $(FINAL_FILES) &: $(HASHES)/final.sha
-	set -o pipefail; $(call backend_openroad,$(BACKEND_THREADS)) flow/finish.tcl 2>&1 | tee $(BUILD)/finish.log
+	set -o pipefail; RXFE_FINAL_SOURCE=$(FINAL_SOURCE) $(call backend_openroad,$(BACKEND_THREADS)) flow/finish.tcl 2>&1 | tee $(BUILD)/finish.log
 	set -o pipefail; for mode in func shift; do \
 	  RXFE_MODE=$$mode $(call backend_openroad,$(BACKEND_THREADS)) flow/final_timing.tcl 2>&1 | tee $(BUILD)/final_$$mode.log || exit 1; \
 	done

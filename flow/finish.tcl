@@ -1,7 +1,7 @@
 # rxfe finishing: fill, final database, netlist, DEF, GDS and parasitics
 
 source flow/common.tcl
-read_db $build/6_2_route_eco.odb
+read_db $build/$::env(RXFE_FINAL_SOURCE).odb
 
 # Fill
 # Plain fillers only, because decaps placed after routing can break spacing
@@ -17,6 +17,19 @@ if {[catch {check_placement -verbose} message]} {
 }
 global_connect
 check_supplies
+
+# Nets named after a port they do not carry
+# Scan stitching moved scan_out[0] off the constant net that synthesis had
+# named after it. Written as Verilog, that name would join the two nets again
+# and give the port two drivers, so such a net takes a name of its own.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    puts "finish: net [$net getName] renamed port_free_[$net getId], port [$bterm getName] is on [[$bterm getNet] getName]"
+    $net rename port_free_[$net getId]
+  }
+}
 
 # Database, DEF and netlist
 write_db $build/6_final.odb

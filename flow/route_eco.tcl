@@ -191,6 +191,61 @@ foreach net [$block getNets] {
 }
 puts "route_eco: $rerouted nets to route, $ripped of them ripped up here"
 
+# Neighbours of changed cells
+# On the full block the ECO route stopped with DRT-1231 (a D pin without an
+# access point) on a flop whose net repair had not touched, next to a resized
+# cell. The signal nets of every cell within a micron and a row of a new or
+# resized cell therefore lose their wires too. Nets of more than 40 pins
+# (scan enable, resets) and clock nets keep theirs.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu / 3}] \
+                             [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu / 3}]]
+  }
+}
+set bin [expr {5 * $dbu}]
+array unset near
+foreach box $changed_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      lappend near($bx,$by) $box
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set touching 0
+  foreach key [list "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
+                 "[expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]"] {
+    if {![info exists near($key)]} continue
+    foreach other $near($key) {
+      lassign $other x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set touching 1
+        break
+      }
+    }
+  }
+  if {!$touching} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] > 40} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr neighbour_nets
+    incr rerouted
+  }
+}
+puts "route_eco: [llength $changed_boxes] changed cells, wires taken off $neighbour_nets nets of their neighbours"
+
 # Route again
 # The detailed router works over the whole die in its first passes, even
 # with nothing to route. In a trial it took three quarters of the

@@ -59,3 +59,31 @@ reason = "scan flops, their enable and the chains are added after synthesis; the
 
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings: the two register FIFOs between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.answer_fifo.read_gray", "control.answer_fifo.write_gray",
+        "control.request_fifo.read_gray", "control.request_fifo.write_gray",
+        "control.answer_fifo.read_binary[3]", "control.answer_fifo.write_binary[3]",
+        "control.request_fifo.read_binary[5]", "control.request_fifo.write_binary[5]"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers; the top bit of a Gray count equals the top bit of its binary count, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control.answer_fifo.gen_entry[*].word", "control.request_fifo.gen_entry[*].word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, so a word never changes while it is read"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["control.ring_reset_in_core.stage1", "control.ring_reset_in_core.stage2", "ring_reset_sync.stage1", "ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["control.core_reset_in_ring.stage1", "control.core_reset_in_ring.stage2", "core_reset_sync.stage1", "core_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-stage reset synchronizer in each domain"
