@@ -75,9 +75,13 @@ $(VIEW_FILES) &: $(HASHES)/views.sha
 	  RXFE_CORNER=$$corner $(call backend_openroad,$(BACKEND_THREADS)) flow/views_timing.tcl 2>&1 | tee $(BUILD)/views_$$corner.log || exit 1; \
 	done
 
-# Routed layout picture
-picture-route: $(BUILD)/rxfe_route.png
+# Routed layout pictures, full size and for the README
+picture-route: $(BUILD)/rxfe_route.png $(BUILD)/rxfe_route_small.png
 
 $(BUILD)/rxfe_route.png: $(BUILD)/6_final.def flow/picture.py
 	set -o pipefail; QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/6_final.def \
 	  -rd png_file=$@ -rd width=1600 -rd height=1010 -rd routing=1 2>&1 | tee $(BUILD)/picture_route.log
+
+$(BUILD)/rxfe_route_small.png: $(BUILD)/6_final.def flow/picture.py
+	set -o pipefail; QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/6_final.def \
+	  -rd png_file=$@ -rd width=640 -rd height=404 -rd routing=1 2>&1 | tee $(BUILD)/picture_route_small.log

@@ -87,3 +87,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0
      - 0
      -
+   * - :doc:`signoff_1`
+     - GDS, full sign-off run (detailed route without the timing ECO)
+     - -135.9 (func)
+     - -4,409 (func)
+     - -5.6
+     - 0
+     - 0
+     - 21,722 (sign-off cell area)
