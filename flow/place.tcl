@@ -12,9 +12,29 @@ set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB*}
 buffer_ports -inputs -outputs
 insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# Tie cells
+# Synthesis leaves one cell for each constant, and the routed block had one
+# TIEHIx1 driving 1,165 pins across the die with 31 ns of slew. Each load now
+# gets a tie cell of its own beside it.
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^TIE(HI|LO)x1_} $name -> level]} {
+      set pin [dict get {HI H LO L} $level]
+      if {[llength [get_cells -quiet -filter "ref_name == $name" *]]} {
+        repair_tie_fanout -separation 1 $name/$pin
+      }
+    }
+  }
+}
+
 # Electrical repair
+# test_mode is held at 0 by case analysis, so repair would leave its net as it
+# is. It is released for this repair, which then buffers it to every clock gate.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement -max_displacement {500 100}
 estimate_parasitics -placement
 report_stage_timing repair_design
