@@ -33,7 +33,7 @@ Figures come from the runs named in the last column (see [runs/](runs/index.rst)
 
 ## Status
 
-The layout, sign-off, layout-check and scan-shift figures come from commit bc1fef3, built with `make route` and `make final FINAL_SOURCE=6_route` and judged by one full `signoff run` (`runs/signoff_1.rst`, `runs/signoff.csv`). Later commits add records, the routed pictures and their make target only. The synthesis and placement figures come from commit 9e3725b, and the coverage and mutant figures also hold in that run.
+The layout, sign-off, layout-check and scan-shift figures come from commit bc1fef3, built with `make route` and `make final FINAL_SOURCE=6_route` and judged by one full `signoff run` (`runs/signoff_1.rst`, `runs/signoff.csv`). Later commits add records, the routed pictures and their make target, and change the power grid and the placement stage for the next pass (commit 91c7339), which has not been routed. The synthesis and placement figures come from commit 9e3725b, and the coverage and mutant figures also hold in that run.
 
 RTL freeze is declared at commit 9e3725b (see the specification, RTL freeze).
 
@@ -53,8 +53,8 @@ Closed:
 
 Open:
 - Setup is 135.9 ps short in functional mode at the slow corner, and hold 5.6 ps at one scan input. The timing ECO stage (`make route-eco`) repaired both on the extracted wires, but its detailed route stopped with DRT-1231 on a pin beside a resized cell. The stage now also reroutes the neighbours of changed cells, and has not yet run on the full block with that change.
-- Static IR drop is 5.58% on VDD and 5.33% on VSS against 3%, at 246.8 mW. The M5 and M6 straps carry most of it, and the grid needs more metal there and a denser M7 (`runs/signoff_1.rst`).
-- Electrical: one tie-high cell drives 1,165 pins (31.1 ns of slew) and one buffer drives every clock gate's test enable (3.2 ns). Repair skipped both nets because the flow SDC holds them constant. A tie cell for each load is ready at placement. The test-enable net needs a buffer tree of its own.
+- Static IR drop is 5.58% on VDD and 5.33% on VSS against 3%, at 246.8 mW. The M5 and M6 straps carry most of it. The grid in `flow/pdn.tcl` now has M5, M7, M8 and M9 at half their pitch, which read 1.97% on VDD when the same database was gridded again (`runs/signoff_1.rst`). It has not been placed and routed yet.
+- Electrical: one tie-high cell drives 1,165 pins (31.1 ns of slew) and one buffer drives every clock gate's test enable (3.2 ns). Repair skipped both nets because the flow SDC holds them constant. The placement stage now gives each constant load its own tie cell and buffers the test enable, which a trial placement showed, but neither has been routed yet.
 - Clocks: port skew 51.7 ps against 45.5 ps at three port registers, and clock slew 128.5 ps against 60 ps at 18 clock pins at the typical corner.
 - Comparison with the RTL: 2,988 of 21,011 registers' next states differ from random start states, while equivalence with the synthesized netlist and the gate-level bench pass. Synthesis merged 552 RTL registers, and the cause is not yet pinned down.
 - The finishing step ran from the detailed route (`FINAL_SOURCE=6_route`) because the ECO stage did not end. `make signoff` finishes from the ECO database by default.
