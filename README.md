@@ -37,7 +37,7 @@ The layout, sign-off, layout-check and scan-shift figures come from commit bc1fe
 
 RTL freeze is declared at commit 9e3725b (see the specification, RTL freeze).
 
-`.ci/run` on a clean clone of commit 91c7339, with an empty HOME, ended `ci: 9 passed, 0 failed` in 40 minutes on a loaded machine.
+`.ci/run` on a clean clone of commit 91c7339, with an empty HOME, ended `ci: 9 passed, 0 failed` in 36 minutes on a loaded machine.
 
 The design is not signed off. The run ends `SIGNOFF OPEN` with five groups open, each listed with its figure in `signoff/pending`.
 
