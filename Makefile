@@ -2,6 +2,9 @@
 SHELL := /bin/bash
 THREADS ?= 8
 PLACED ?= build/rxfe/4_1_global_place.odb
+SCAN_WORK ?= build/scan/$(basename $(notdir $(PLACED)))
+LAYOUT_DB ?= build/rxfe/6_final.odb
+LAYOUT_WORK ?= build/layout_checks
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
 .PHONY: route-eco-case help ci signoff vectors model-test bench mutants fourstate check-floorplan scan-shift check-layout layout-cases
@@ -45,7 +48,7 @@ check-floorplan:
 	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) check-floorplan case-layout case-settings
 
 scan-shift:
-	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) WORK=build/scan/$(basename $(notdir $(PLACED))) \
+	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) WORK=$(SCAN_WORK) \
 	  scan-shift-sim case-chain-cut
 
 ci:
@@ -55,10 +58,10 @@ signoff:
 	bash scripts/signoff.sh
 
 check-layout:
-	$(MAKE) -f tests/cases/layout_checks.mk check-layout
+	$(MAKE) -f tests/cases/layout_checks.mk DB=$(LAYOUT_DB) SPEF=$(LAYOUT_DB:.odb=.spef) WORK=$(LAYOUT_WORK) check-layout
 
 layout-cases:
-	$(MAKE) -f tests/cases/layout_checks.mk layout-cases
+	$(MAKE) -f tests/cases/layout_checks.mk DB=$(LAYOUT_DB) WORK=$(LAYOUT_WORK) layout-cases
 
 # The ECO stage must stop on a routed database without global routes
 route-eco-case:

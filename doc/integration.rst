@@ -415,12 +415,12 @@ After first closure a kit release bans two classes of cells and raises wire capa
 
 The ECO's views replace the closed block's views one for one. The LEF, the pin order and the outline are the same, so the top's floorplan, pins and routes stand. The netlist, the Liberty and the SPEF change. The raised capacitance slows the clock wires as well as the logic, so the top times again with the new models and balances to their clock-tree paths.
 
-The ECO's scripts, its check and its sign-off configuration are written, but the stage has not yet been run to its end. No ECO database, figure or view exists yet, and no make target writes the ECO's views.
+The ECO's scripts, its check and its sign-off configuration are written, but the stage has not yet been run to its end. No ECO database, figure or view exists yet. Once the stage has run, ``make eco-views`` writes its views.
 
 Building and checking the views
 -------------------------------
 
-Every view is written from the final database in ``build/rxfe/``. The build folder is kept out of the repository.
+Every view is written from the final database in ``build/rxfe/``, and the ECO's views from the ECO's final database in ``build/rxfe_eco/``. The build folder is kept out of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -438,17 +438,22 @@ Every view is written from the final database in ``build/rxfe/``. The build fold
      -
      - SLVT share, clock insertion and skew, transit stages on the final database
    * - ``make signoff``
-     - all of the above from a clean checkout, then ``signoff run`` in full and our own checks
-     - passes only on ``SIGNOFF PASS``
+     - all of the above from a clean checkout, then ``signoff run`` in full and our own checks, for the block and then for the ECO
+     - passes only on ``SIGNOFF PASS`` at both levels
    * - ``signoff run signoff/rxfe.toml``
      - the sign-off verdict
      - the project's sign-off
    * - ``make eco``
      - ``build/rxfe_eco/6_final.*`` from ``build/rxfe/6_final.odb``, with the kit files in ``build/eco/``
      - ``make eco-check``, then ``signoff run signoff/rxfe_eco.toml``
+   * - ``make eco-views``
+     - ``build/rxfe_eco/views/``, the same files as ``make views``
+     - as ``make views``
 
 ``make final`` finishes from the timing ECO's database (``6_2_route_eco``) by default, and ``make final FINAL_SOURCE=6_route`` finishes from the detailed route, as the first pass did. ``rxfe.v`` is the final netlist and the GDS stays in ``build/rxfe/6_final.gds``. ``rxfe.sdc`` is the functional SDC as timed on the final layout. ``rxfe_views.sdc`` is the same with the interface SDC inlined and ``set_driving_cell`` left out, and the Liberty files are written from it.
 
 ``make views`` writes the LEF, netlist, SDC and pin file in one OpenROAD session and each corner's Liberty and SPEF in a session of its own. With several corners in one session every view got the slow clock-to-output, which hid hold at the top. The kit has one set of extraction rules, so the three SPEF files hold the same extraction. Each corner's checks report must agree with final timing. In the first pass the slow model's worst ``core_clk`` setup path read -135.87 ps, as final timing did (-135.9 ps, Sign-off 1, Worst paths).
+
+``make eco-views`` runs the same sessions on the ECO's final files. The SDC is timed on the SPEF that the ECO's finishing extracted with the raised rules (``build/eco/rcx_patterns_raised.rules``), and each corner's session extracts again with those rules, so the ECO's SPEF and Liberty files carry the raised wire capacitance. A corner's session stops if its rules file is missing.
 
 Sign-off checks the GDS, the database, the netlist and the parasitics that the views are written from. The views themselves have not yet been read by a top level (Sign-off 1, Not run).

@@ -6,15 +6,18 @@ ECO_START ?= build/rxfe/6_final.odb
 ECO_KIT_FILES := $(addprefix $(ECO_KIT)/,banned_cells.txt setRC_raised.tcl rcx_patterns_raised.rules)
 ECO_FINAL_FILES := $(addprefix $(ECO_BUILD)/6_final.,odb def v gds spef)
 ECO_STAGE_TCL := flow/common.tcl flow/rxfe_flow.sdc flow/rxfe_tree.sdc constraints/rxfe_interface.sdc
+ECO_VIEW_FILES := $(addprefix $(ECO_BUILD)/views/rxfe,.lef .v .sdc _views.sdc _pins.txt) \
+                  $(foreach corner,slow typical fast,$(ECO_BUILD)/views/rxfe_$(corner).lib $(ECO_BUILD)/views/rxfe_$(corner).spef)
 
 # The stage routes, so it takes the detailed route's thread count
 eco_openroad = RXFE_BUILD=$(ECO_BUILD) RXFE_THREADS=$(1) openroad -no_init -no_splash -threads $(1) -exit
 eco_python := openroad -python -no_init -no_splash -exit
 eco_check = ECO_START=$(ECO_START) ECO_DB=$(1) ECO_BANNED=$(ECO_KIT)/banned_cells.txt $(eco_python) eco/check_eco.py
 
-.PHONY: eco eco-check eco-check-cases eco-case-closed eco-case-macro-moved
+.PHONY: eco eco-views eco-check eco-check-cases eco-case-closed eco-case-macro-moved
 
 eco: $(ECO_FINAL_FILES)
+eco-views: $(ECO_VIEW_FILES)
 
 $(ECO_BUILD)/6_eco.odb: $(ECO_START) $(ECO_KIT_FILES) eco/eco.tcl $(ECO_STAGE_TCL)
 	mkdir -p $(ECO_BUILD)
@@ -28,6 +31,17 @@ $(ECO_FINAL_FILES) &: $(ECO_BUILD)/6_eco.odb $(ECO_KIT_FILES) eco/eco_finish.tcl
 	  | tee $(ECO_BUILD)/finish.log
 	set -o pipefail; for mode in func shift; do \
 	  RXFE_MODE=$$mode $(call eco_openroad,$(BACKEND_THREADS)) flow/final_timing.tcl 2>&1 | tee $(ECO_BUILD)/final_$$mode.log || exit 1; \
+	done
+
+# Hand-off views, one session for each timing corner
+# views.tcl reads the SPEF that finishing extracted with the raised rules, and
+# each corner's session extracts again with the same rules.
+$(ECO_VIEW_FILES) &: $(ECO_FINAL_FILES) $(ECO_KIT_FILES) flow/views.tcl flow/views_timing.tcl \
+                     constraints/rxfe_func.sdc $(ECO_STAGE_TCL)
+	set -o pipefail; $(call eco_openroad,$(BACKEND_THREADS)) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/views.log
+	set -o pipefail; for corner in slow typical fast; do \
+	  RXFE_CORNER=$$corner RXFE_RCX_RULES=$(ECO_KIT)/rcx_patterns_raised.rules $(call eco_openroad,$(BACKEND_THREADS)) \
+	    flow/views_timing.tcl 2>&1 | tee $(ECO_BUILD)/views_$$corner.log || exit 1; \
 	done
 
 eco-check:

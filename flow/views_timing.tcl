@@ -10,6 +10,15 @@ set corner $::env(RXFE_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set_thread_count [expr {[info exists ::env(RXFE_THREADS)] ? $::env(RXFE_THREADS) : 4}]
 
+# Extraction rules
+# The kit-update ECO passes its raised rules here. The file is checked before
+# the database is read, which takes minutes on the full block.
+set rules [expr {[info exists ::env(RXFE_RCX_RULES)] ? $::env(RXFE_RCX_RULES) : "$platform/rcx_patterns.rules"}]
+if {![file exists $rules]} {
+  puts "FLOW FAIL: extraction rules $rules not found"
+  exit 1
+}
+
 read_db $build/6_final.odb
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
@@ -23,9 +32,9 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128} {
 }
 
 # Parasitics
-# The kit has one set of extraction rules, so the three SPEF files differ only in name.
+# One set of extraction rules serves every corner, so the three SPEF files differ only in name.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $views/rxfe_$corner.spef
 read_spef $views/rxfe_$corner.spef
 

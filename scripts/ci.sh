@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 signoff_ok() {
-  signoff_verdict "$1" "PARTIAL PASS OPEN" "${@:2}"
+  signoff_verdict signoff/rxfe.toml "$1" "PARTIAL PASS OPEN" "${@:2}"
 }
 
 mkdir -p build/ci

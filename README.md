@@ -84,8 +84,8 @@ The test command is `make ci`, which runs the model tests, the bench, coverage a
 | `make cts`, `grt`, `route`, `route-eco`, `final`, `views` | clock tree, global route, detailed route, timing ECO on the routed database, fill and GDS with final timing in both modes, hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC, pin order); `FINAL_SOURCE=6_route` finishes from the detailed route without the ECO |
 | `make picture-route` | the routed layout pictures in `build/rxfe/` |
 | `make check-layout` | SLVT share, clock tree and transit stages on the final database; `make layout-cases` runs its failing cases |
-| `make eco-kit`, `eco`, `eco-check` | the banned cells and raised RC derived from the installed kit in `build/eco/`, the kit-update ECO on the final database in `build/rxfe_eco/`, and our own ECO check; `make eco-kit-cases` and `eco-check-cases` run their failing cases |
-| `make signoff` | everything above from a clean checkout to GDS and views, then `signoff run` in full and our own checks; passes only on `SIGNOFF PASS` |
+| `make eco-kit`, `eco`, `eco-views`, `eco-check` | the banned cells and raised RC derived from the installed kit in `build/eco/`, the kit-update ECO on the final database in `build/rxfe_eco/`, its hand-off views in `build/rxfe_eco/views/` (the same set as `make views`, with parasitics from the raised rules), and our own ECO check; `make eco-kit-cases` and `eco-check-cases` run their failing cases |
+| `make signoff` | everything above from a clean checkout to GDS and views, then `signoff run` in full and our own checks, first for the block and then for the kit-update ECO (`signoff/rxfe_eco.toml`); passes only on `SIGNOFF PASS` at both levels, and ends with each level's verdict |
 
 ## Layout of the repository
 
