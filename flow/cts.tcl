@@ -242,6 +242,149 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$removed} break
 }
 
+# Clock gates
+# The delay-buffer rounds leave the gated branches from 35 ps early to 30 ps
+# late against the mean register. Each gate whose registers are more than
+# 8 ps off is moved to the net of the gate tree, within 25 um of it, whose
+# arrival makes up the difference, in two rounds. A move must promise at
+# least 5 ps, and no net takes more than three extra gates. Gate tree
+# buffers left without loads are removed. Register tree nets are not used,
+# because three gates with their wire on an upper net of the register tree
+# slowed every register below it.
+proc slow_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found core_clk slow]} { return "" }
+  return [sta::time_sta_ui [dict get $found core_clk slow]]
+}
+
+proc mean_arrival {arrival pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {![dict exists $arrival $pin]} continue
+    set sum [expr {$sum + [dict get $arrival $pin]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# The nets from each gate up to the clock port, with the arrival at each pin
+proc gate_tree_nets {gates} {
+  array set seen {}
+  set found {}
+  foreach gate $gates {
+    set net [[[lindex $gate 0] findITerm CLK] getNet]
+    while {![info exists seen([$net getName])]} {
+      set seen([$net getName]) 1
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_tree_buffer $driver]} break
+      set points {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set arrival [slow_arrival $iterm]
+        if {$arrival ne ""} { lappend points {*}[lrange [$iterm getAvgXY] 1 2] $arrival }
+      }
+      if {[llength $points]} { lappend found [list $net $points] }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $found
+}
+
+proc remove_idle_buffers {block} {
+  set total 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![is_tree_buffer $inst]} continue
+      set output [output_net $inst]
+      if {$output eq "NULL"} continue
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    incr total $removed
+  }
+  return $total
+}
+
+# Gates of core_clk whose input comes from the port through tree buffers only
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  while {[set driver [net_driver $net]] ne "NULL" && [is_tree_buffer $driver]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne [[$block findBTerm core_clk] getNet]} continue
+  lappend gates [list $inst [registers_below [output_net $inst]]]
+}
+
+array unset extra_gates
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set arrival [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict set arrival [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set mean_core [mean_clock_arrival core_clk slow]
+  set nets [gate_tree_nets $gates]
+
+  set moved 0
+  foreach gate $gates {
+    lassign $gate inst registers
+    set gate_mean [mean_arrival $arrival $registers]
+    if {$gate_mean eq ""} continue
+    set late [expr {$gate_mean - $mean_core}]
+    if {abs($late) <= 8} continue
+    set clk [$inst findITerm CLK]
+    set current [$clk getNet]
+    set target [expr {[slow_arrival $clk] - $late}]
+    lassign [$clk getAvgXY] found x y
+    set best ""
+    set best_score 0
+    foreach entry $nets {
+      lassign $entry net points
+      if {$net ne $current && [info exists extra_gates([$net getName])] && $extra_gates([$net getName]) >= 3} continue
+      set distance Inf
+      foreach {point_x point_y point_arrival} $points {
+        set point_distance [expr {(abs($point_x - $x) + abs($point_y - $y)) / double($dbu)}]
+        if {$point_distance < $distance} {
+          set distance $point_distance
+          set net_arrival $point_arrival
+        }
+      }
+      if {$distance > 25} continue
+      # About 0.15 ps a micron of new wire, and a little against long wires
+      set error [expr {abs($net_arrival + 0.15 * $distance - $target)}]
+      if {$net ne $current && $error > abs($late) - 5} continue
+      set score [expr {$error + 0.05 * $distance}]
+      if {$best eq "" || $score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+    if {$best eq "" || $best eq $current} continue
+    incr extra_gates([$current getName]) -1
+    incr extra_gates([$best getName])
+    $clk disconnect
+    $clk connect $best
+    puts [format "cts: round %d, %s moved to %s, its registers were %.1f ps late" \
+            $round [$inst getName] [$best getName] $late]
+    incr moved
+  }
+  puts "cts: round $round moved $moved clock gates and removed [remove_idle_buffers $block] idle buffers"
+  if {!$moved} break
+}
+
 # Port budgets
 # The SDC measures the mean clock arrival once the tree exists, so it is read
 # again before any timing repair.

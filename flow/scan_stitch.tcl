@@ -330,7 +330,7 @@ foreach entry $chains {
   incr index
 }
 
-set chains_file build/rxfe/scan_chains.txt
+set chains_file $build/scan_chains.txt
 if {[info exists ::scan_chains_file]} {
   set chains_file $::scan_chains_file
 }

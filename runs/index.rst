@@ -127,3 +127,19 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0
      - 0
      -
+   * - :doc:`cts_3`
+     - clock tree trials on the second pass's placement, before repair
+     - -113.4
+     - -85,000
+     - -64.9
+     -
+     -
+     -
+   * - :doc:`place_3`
+     - placement of the third synthesis, mixer ring regions
+     - -99.6
+     - -7,479
+     - -14.3
+     -
+     -
+     -
