@@ -95,6 +95,22 @@ foreach entry $clock_slews {
 puts [format "global_route clock slew: worst %.1f ps at %s, %d of %d clock pins over 80 ps (slow)" \
         {*}[lindex $clock_slews 0] $over [llength $clock_slews]]
 
+# Clock arrival spread
+# The second pass's tree grew from 86.8 ps of spread on placement estimates to
+# 140.3 ps on extracted wires, so the spread is also read here on the routes.
+dict for {clock pins} [::clock_arrival::latencies] {
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "global_route clock tree: %s %s, %d pins, arrival %.1f to %.1f ps, spread %.1f ps" \
+            $clock $corner [llength $times] $low $high [expr {$high - $low}]]
+  }
+}
+
 # Antennas
 # The kit's technology LEF has no antenna rules, so a violation here means
 # that the LEF has changed.
