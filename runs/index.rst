@@ -135,7 +135,7 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
-   * - :doc:`place_3`
+   * - :doc:`place_4`
      - placement of the third synthesis, mixer ring regions
      - -99.6
      - -7,479

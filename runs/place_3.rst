@@ -1,40 +1,40 @@
-Placement 3: the mixer context rings next to their ADC pins
-==========================================================
+Placement 3: pipelined RTL meets the placement target
+=====================================================
 
-The second pass's worst paths started at ``adc0_valid`` and ended at lane 0's mixer context registers (``lane0.mixer.ring_ramp[88]``, -163.8 ps on extracted wires). A sample that starts a carrier loads its initial phase, frequency and ramp into the ring, so the ADC valid selects the next state of all 438 ring registers of its lane. Placed by wirelength alone, lane 0's ring sat at about (175, 102) um, east of the die's centre and 100 um north of its ADC pins at the south edge, between the register block that holds the initial values and lane 1's mixer. The valid crossed about 150 um, and one repair buffer on that net took 282 ps.
+After :doc:`place_2` the RTL was pipelined where the placed paths held 24 to 36 cells: multipliers and adder trees keep their sums in carry-save form and split the final addition over cycles (halfbands, resampler, mixer, CIC), the mixer's sine-table index is registered from the next ring head, the resampler's accumulator adds 32 bits on its update edge instead of 48, and the register decode is registered one-hot. The extra cycles in the mixer, CIC and halfbands first made the HB2 output miss the resampler's deadline at the four-cycle ADC cadence (``test=cadence`` failed), so HB2 now starts seven cycles before the HB1 output, which it needs only for its last pair. Every latency that the specification fixes is unchanged and the bench passes.
 
-We gave each lane's ring registers an inclusive region of 58 x 38 um beside the schedule macros, south of the history row and next to the lane's ADC pins (``flow/floorplan.tcl``, Mixer context rings). A timing-driven global placement (``-timing_driven`` with two reweighting points) was tried first on the second pass's netlist. It took 10.4 minutes against 2 and left the ring where it was (median at (174, 102) um against (175, 102) um), so it was dropped.
-
-All runs below are on the third synthesis (commit f494697's hook, 139,822 logic cells), at the end of ``flow/place.tcl``, with ideal clocks and placement parasitics.
+Synthesis gives 138,205 logic cells and 20,556 registers. Placement (same flow as :doc:`place_2`):
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Ring region
+   * - Step
      - Setup WNS (ps)
-     - Setup TNS (ns)
-     - Violating endpoints after repair
+     - TNS (ps)
      - Hold WNS (ps)
-   * - wirelength only
-     - none
-     - -130.6
-     - -97.4
-     - 2,192
-     - -13.9
-   * - trial
-     - 40 x 38 um
-     - -188.5
-     - -16.0
-     - 594
-     - -14.3
-   * - flow
-     - 58 x 38 um
-     - -99.6
-     - -7.5
-     - 472
-     - -14.3
+   * - after ``repair_design``
+     - -612.2
+     - -709,171
+     - -11.0
+   * - after ``repair_timing`` (flow SDC)
+     - -50.1
+     - -3,217
+     - -11.5
+   * - functional SDC
+     - -36.4
+     - -2,701
+     - -11.5
+   * - shift SDC
+     - +716.3
+     - 0
+     - -11.5
 
-With the regions, setup repair ended at -59.8 ps and legalization took it to -99.6 ps. The worst endpoints are now the top bits of lane 0's frequency accumulator (``lane0.mixer.ring_freq[190]``, the 48-bit sum of frequency and ramp into ring position 3), inside the region. In the smaller trial region legalization cost 80 ps on the same paths, and 40 ps in the larger one, so the region's density is the likely cause. The worst paths without regions were the same ring registers, the resampler's input pointer (``lane1.resampler.farrow.read_position``, -120.3 ps) and the HB1 product rows.
+The eight worst endpoints in the flow SDC are scan-enable pins of ring-domain registers, which the flow times from the core clock; they do not exist in either sign-off mode (``scan_en`` is held at 0 in ``func`` and timed at 10 ns in ``shift``). In the functional SDC the worst paths are carry-save product stages and the resampler's rate register:
 
-Not measured: the regions' effect after routing, which the third pass records.
+::
+
+    lane1.resampler.farrow.rate[93]                        -36.4   17
+    lane0.halfband.hb2.product_q.rows.sum[27]              -36.4   15
+    lane0.halfband.hb1.g_lane[4].product_i.rows.sum[26]    -35.9   11
+
+The functional WNS of -36.4 ps is 4.0% of the period, inside the 45 ps allowed at placement. Hold is repaired after the clock tree, which no run has reached yet. Cell area is 27,327 um2 (60% of the core) and SLVT is 21.7% of the cells.
