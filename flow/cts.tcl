@@ -50,7 +50,9 @@ proc net_driver {net} {
   return NULL
 }
 
-# Tree buffers below this net that drive something other than tree buffers
+# Tree buffers below this net that drive registers
+# A buffer that drives only clock gates sits high in the gate tree, and a
+# history macro hung beside one came 112 ps ahead of the mean register.
 proc leaf_buffers {net} {
   set leaves {}
   set pending [list $net]
@@ -64,7 +66,8 @@ proc leaf_buffers {net} {
       if {$below eq "NULL"} continue
       lappend pending $below
       foreach load [$below getITerms] {
-        if {[$load isInputSignal] && ![is_tree_buffer [$load getInst]]} {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
           lappend leaves $inst
           break
         }
