@@ -162,7 +162,7 @@ The delay accumulator, its carry and the read pointer close in one cycle. This p
 Output
 ------
 
-Every resampler output goes into the carrier's output buffer. The stream sends the buffers' samples to the demodulator as given in :doc:`interface`. A buffer's macro is read only in a cycle that fetches a sample for the stream, so its read enable is never high at the address being written on the same edge. At a sustained 245.76 Msps on both ADCs, each stream carries 122.88 Msps, one sample in 8.95 cycles. A stream can move two samples in three cycles, so a backlog after a demodulator stall drains quickly.
+Every resampler output goes into the carrier's output buffer. The stream sends the buffers' samples to the demodulator as given in :doc:`interface`. A buffer's macro is read only on an edge at which the stream takes the buffer's oldest sample. Its read enable is low while the buffer is empty, and no sample is read twice or after it has been discarded, so a read never falls on the address being written on the same edge. At a sustained 245.76 Msps on both ADCs, each stream carries 122.88 Msps, one sample in 8.95 cycles. A stream can move two samples in three cycles, so a backlog after a demodulator stall drains quickly.
 
 Epoch schedule
 --------------

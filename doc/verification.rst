@@ -71,7 +71,7 @@ The sign-off mutants check draws 30 mutants from the whole design and 20 from it
    * - Mutant
      - Why the ports never show it
    * - an output buffer's read enable stuck high (``rxfe_sram_2p_128x64``)
-     - the extra reads return data that nothing uses, and a read of the word being written returns X that is never used either. Only the macro's pins show it, and the bench does not reach inside the design.
+     - the extra reads return data that nothing uses, and a read of the word being written returns X that is never used either. Only the macro's pins show it. A checker bound into the output buffer macros, which followed their writes and reads against the rule in :doc:`specification` (Output), caught this mutant in ``test=segment`` and passed every run on the unmutated RTL. Sign-off's design check fails a bench that reaches inside the design (``bench/inside``), so the checker is not part of the bench and the mutant stays.
    * - an HB2 product-job bit inverted at its register (``rxfe_hb2``)
      - the register holds its value by feeding back its own output, so the inverted bit flips on every held edge, and the output job reads it exactly four edges after it loads, an even number of flips
    * - the HB2 output-job load condition inverted
