@@ -297,8 +297,11 @@ The centre column stacks the schedule pair (84 um, flush with the south edge), t
    * - transit stage fences, 16 um wide
      - 0, 127.43 and 254.86
      - in the band
+   * - mixer context ring regions, lane 0 and lane 1
+     - 60.43 to 118.43 and 152.43 to 210.43
+     - 0 to 38.0
 
-The macros stand on rows in steps of 2.16 um, so their M4 pins fall on tracks. This leaves 1.77 um between the north row and the core edge, where the tap halo removes the rows, so no cell can stand there. Back-to-back macros are 10 nm or 20 nm apart because their widths are not a whole number of sites, which no cell can use either. The transit stages sit in fences at the west edge, the centre and the east edge, 127 um apart, since the core came out wider than the plan's 218 um.
+The macros stand on rows in steps of 2.16 um, so their M4 pins fall on tracks. This leaves 1.77 um between the north row and the core edge, where the tap halo removes the rows, so no cell can stand there. Back-to-back macros are 10 nm or 20 nm apart because their widths are not a whole number of sites, which no cell can use either. The transit stages sit in fences at the west edge, the centre and the east edge, 127 um apart, since the core came out wider than the plan's 218 um. Each lane's mixer context registers (438 of them) are held in an inclusive region beside the schedule pair, next to the lane's ADC pins, because the ADC valid selects all of them in one cycle and wirelength alone placed them 100 um away.
 
 Pins sit on their own tracks: ADC pins on the south edge on M5 (``adc0`` in the west half, ``adc1`` in the east), demodulator pins on the north edge on M5 above each lane's output buffers, the ring, epoch, clock, reset and test ports on the west edge on M4 below the band, and the transit bus across the band on M4, inputs on the west edge and outputs on the east.
 
