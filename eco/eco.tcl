@@ -1,6 +1,7 @@
 # rxfe kit-update ECO on the closed database
 
 source flow/common.tcl
+source flow/route_retry.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)]} { return $::env($name) }
@@ -634,12 +635,7 @@ if {[setting RXFE_ECO_STOP ""] eq "global_route"} {
 # Detailed route
 set drc_report $eco_build/eco_drc.rpt
 file delete $drc_report
-run_step "detailed route" {
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 32 -verbose 1
-}
-if {![file exists $drc_report]} {
-  fail "detailed route wrote no $drc_report"
-}
+route_with_retry $drc_report $eco_build/eco_drt
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
 if {![design_is_routed -verbose]} {
   write_db $eco_build/6_eco_open.odb

@@ -14,7 +14,7 @@ GRT_INPUTS   := $(BUILD)/5_cts.odb flow/global_route.tcl flow/rxfe_tree.sdc flow
 GRT_SETTINGS := threads=$(BACKEND_THREADS)
 ROUTE_INPUTS := $(BUILD)/6_1_global_route.odb flow/route.tcl $(STAGE_TCL)
 ROUTE_SETTINGS := threads=$(ROUTE_THREADS)
-ROUTE_ECO_INPUTS := $(BUILD)/6_route.odb flow/route_eco.tcl flow/rxfe_tree.sdc flow/rc_correlation.tcl $(STAGE_TCL)
+ROUTE_ECO_INPUTS := $(BUILD)/6_route.odb flow/route_eco.tcl flow/route_retry.tcl flow/rxfe_tree.sdc flow/rc_correlation.tcl $(STAGE_TCL)
 ROUTE_ECO_SETTINGS := threads=$(ROUTE_THREADS)
 # Finishing starts from the timing ECO's database. FINAL_SOURCE=6_route
 # finishes the detailed route as it is, for a pass whose ECO stage did not end.

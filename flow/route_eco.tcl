@@ -1,6 +1,7 @@
 # rxfe timing ECO on the routed database
 
 source flow/common.tcl
+source flow/route_retry.tcl
 read_db $build/6_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -269,39 +270,7 @@ if {$routed_again} {
   # route stage, so the router is left to judge.
   run_step "global route" { global_route -end_incremental }
 
-  # Pins without access points
-  # The router can stop with DRT-1231 on a pin whose net was not touched but
-  # whose neighbour's wires now block it. The wires of every net on that cell
-  # are taken off and the route is run again, at most three times.
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $build/route_eco_drt_$attempt.log
-    if {![catch {tee -file $route_log {
-      detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 32 -verbose 1
-    }} message]} break
-    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [open $route_log]]]
-    if {$attempt >= 3 || ![llength $blocked]} {
-      fail "detailed route: $message"
-    }
-    set freed 0
-    foreach {line pin} $blocked {
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-      if {$inst eq "NULL"} { fail "DRT-1231 names $pin, which is not in the block" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        incr freed
-      }
-    }
-    puts "route_eco: DRT-1231 on [expr {[llength $blocked] / 2}] pins, wires taken off $freed nets, route attempt [expr {$attempt + 1}]"
-  }
-  if {![file exists $drc_report]} {
-    fail "detailed route wrote no $drc_report"
-  }
+  route_with_retry $drc_report $build/route_eco_drt
   set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
   if {![design_is_routed -verbose]} {
     write_db $build/6_2_route_eco_open.odb
