@@ -143,3 +143,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`pass_3`
+     - new synthesis to the tree stage, global route stopped on overflow
+     - -193.3 (tree stage)
+     - -7,258
+     - -31.9
+     - 1,583 after 3 extra iterations
+     -
+     -

@@ -6,13 +6,13 @@ Newark-RXFE is the receive front end of a handset modem for satellite-direct (NT
 
 ## Targets and results
 
-Two layout passes have been made. The first was signed off once (`runs/signoff_1.rst`, commit bc1fef3). The second (`runs/pass_2.rst`, flow of commit f0cccb8) changes the grid, the electrical repair, the clock tree and the global-route estimate, and has been measured with the flow's own reports and our own checks, not yet with a sign-off run. The last column names the run of each figure.
+Three layout passes have been made. The first was signed off once (`runs/signoff_1.rst`, commit bc1fef3). The second (`runs/pass_2.rst`, flow of commit f0cccb8) is the best routed database, measured with the flow's own reports and our own checks, not with a sign-off run. The third (`runs/pass_3.rst`, commit 090a851) starts from the new synthesis and stopped at global route, where regions that hold the mixer context registers near their ADC pins left overflow that the router did not clear. The last column names the run of each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | not signed off: rtl, ir, slack, clocks and electrical open on the first pass | `runs/signoff_1.rst` |
 | Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | sign-off bench |
-| Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 138,205 | `runs/place_3.rst` |
+| Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 139,822 (every flip-flop kept; 138,205 before) | `runs/pass_3.rst`, synthesis |
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
 | Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -163.8 ps, TNS -27.2 ns, led by `adc0_valid` into lane 0's mixer ring registers (first pass: -135.9 ps) | `runs/pass_2.rst`, final timing |
 | Hold WNS, fast corner | met | -7.0 ps in `func`, +3.1 ps in `shift` | `runs/pass_2.rst`, final timing |
@@ -25,8 +25,8 @@ Two layout passes have been made. The first was signed off once (`runs/signoff_1
 | Clock port skew, clock slew | sign-off bars | 51.7 ps against 45.5 ps (3 registers); 128.5 ps against 60 ps at the typical corner (18 pins) on the first pass; second pass not signed off | `runs/signoff_1.rst` |
 | Slew and capacitance | Liberty and SDC limits | 597 pins over in slew and 23 in capacitance on the first pass; 96 pins over in slew on the second pass (up to 640.7 ps against 320 ps), none in capacitance | `runs/pass_2.rst`, final timing |
 | SLVT share | at most 35% of cells | 22.7% of 178,146 cells | layout check, second pass |
-| Clock insertion delay, slow corner | at most 450 ps | 463.4 ps (over) | layout check, second pass |
-| Clock skew over registers and macros | at most 60 ps slow, 40 ps fast | 140.3 ps slow, 94.4 ps fast (over) | layout check, second pass |
+| Clock insertion delay, slow corner | at most 450 ps | 463.4 ps (over); 421.4 ps at the third pass's tree stage | layout check, second pass routed; `runs/pass_3.rst` |
+| Clock skew over registers and macros | at most 60 ps slow, 40 ps fast | 140.3 ps slow, 94.4 ps fast (over); the third pass's tree stage on placement estimates: registers 65.1 and 38.9 ps, with the macros 140.1 and 81.0 ps | layout check, second pass routed; `runs/pass_3.rst` |
 | Transit stages | three stages in their fences | in their fences, 128.53 and 126.76 um apart | layout check, second pass |
 | Scan shift | every chain | all 16 chains of the second pass's final netlist | `make scan-shift` on the second pass |
 | Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
@@ -35,11 +35,9 @@ Two layout passes have been made. The first was signed off once (`runs/signoff_1
 
 ## Status
 
-The layout figures of the second pass come from commit f0cccb8's flow, built with `make` through the detailed route and finished with `make final FINAL_SOURCE=6_route`, on the synthesized netlist of commit 9e3725b (`runs/pass_2.rst`). Its global route was finished in a session of its own from the repaired database, as the record explains. The sign-off figures come from the first pass (commit bc1fef3, `runs/signoff_1.rst`). Commits after f0cccb8 add the records and documents, and then change the RTL's register read (580be06) and the synthesis (f494697), which need a new pass: from f494697 on, `make` rebuilds the block from a new synthesis, and the figures here do not yet come from it.
+The layout figures in the table come from the second pass: commit f0cccb8's flow, built with `make` through the detailed route and finished with `make final FINAL_SOURCE=6_route`, on the synthesized netlist of commit 9e3725b (`runs/pass_2.rst`). The sign-off figures come from the first pass (commit bc1fef3, `runs/signoff_1.rst`). The third pass (`runs/pass_3.rst`) ran commit 090a851's flow from a new synthesis through the clock tree, and its global route was stopped after 37 extra iterations that had not cleared the overflow. Commits after 090a851 fix the macro leaves of the clock tree (41a3c24), add the clock arrival spread to the global-route stage, and give both ECO stages one detailed route with retries on DRT-1231.
 
 RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). One change was made after it, with its reason in the specification.
-
-`.ci/run` on a clean clone of commit f494697, with an empty HOME, ended `ci: 10 passed, 0 failed` in 16.5 minutes on a loaded machine. The flow now runs beside the sign-off groups, and the floorplan and scan check takes 12 s where it took 18 minutes.
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
