@@ -37,4 +37,40 @@ All runs below are on the third synthesis (commit f494697's hook, 139,822 logic 
 
 With the regions, setup repair ended at -59.8 ps and legalization took it to -99.6 ps. The worst endpoints are now the top bits of lane 0's frequency accumulator (``lane0.mixer.ring_freq[190]``, the 48-bit sum of frequency and ramp into ring position 3), inside the region. In the smaller trial region legalization cost 80 ps on the same paths, and 40 ps in the larger one, so the region's density is the likely cause. The worst paths without regions were the same ring registers, the resampler's input pointer (``lane1.resampler.farrow.read_position``, -120.3 ps) and the HB1 product rows.
 
-Not measured: the regions' effect after routing, which the third pass records.
+Congestion
+----------
+
+The third pass's global route did not converge with these regions (:doc:`pass_3`). We then placed two more region places with the same flow and routed each placement once with three extra iterations (``global_route -allow_congestion``, clock nets still unbuilt), against the second pass's placement, which had no regions and routed clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Ring regions (core um)
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Overflow after 3 extra iterations
+   * - second pass (old netlist)
+     - none
+     - -43.4
+     - -18.9
+     - 22
+   * - flow
+     - 58 x 38 at y 0 to 38
+     - -99.6
+     - -7.5
+     - 1,400
+   * - low
+     - 88 x 20 at y 0 to 20
+     - -83.2
+     - -36.3
+     - 1,052
+   * - north
+     - 58 x 28 at y 70.5 to 98.5
+     - -185.8
+     - -118.6
+     - not routed
+
+The overflow sits over and north of the schedule macros (die x from 120 to 160 um, y from 40 to 120 um) and in the band where the history row starts. The cause is in the register map. The initial frequency and ramp of each carrier (320 bits in ``control.regs.gen_carrier``) are shared by both lanes, and each lane loads them into its own ring. With lane 0's ring west of the schedule macros and lane 1's east of them, every one of those bits, and the schedule's load fields, must cross the macro column, which only M5 to M7 can pass over. The north regions keep the rings away from their mixer datapaths at the south edge, and timing was worse than with no regions at all.
+
+The regions stay in the flow (commit 090a851) until a placement that routes replaces them. Not tried yet: both rings side by side north of the schedule macros, where the shared registers can sit between them, and no regions with a buffer tree for the ADC valid planned from the pins.
