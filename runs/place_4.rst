@@ -69,7 +69,7 @@ The third pass's global route did not converge with these regions (:doc:`pass_3`
      - 58 x 28 at y 70.5 to 98.5
      - -185.8
      - -118.6
-     - not routed
+     - 6,657
 
 The overflow sits over and north of the schedule macros (die x from 120 to 160 um, y from 40 to 120 um) and in the band where the history row starts. The cause is in the register map. The initial frequency and ramp of each carrier (320 bits in ``control.regs.gen_carrier``) are shared by both lanes, and each lane loads them into its own ring. With lane 0's ring west of the schedule macros and lane 1's east of them, every one of those bits, and the schedule's load fields, must cross the macro column, which only M5 to M7 can pass over. The north regions keep the rings away from their mixer datapaths at the south edge, and timing was worse than with no regions at all.
 
