@@ -55,12 +55,13 @@ Closed:
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
 
 Open:
-- Setup and hold. The second pass read -108.8 ps at global route, led by the HB1 multiplier rows (33 cells deep), where the first pass was led by the register block's initial read. Repair at global route read about 90 ps better than the full route that followed; it now works without the incremental router, which stopped with GRT-0229, and we take that to be the cause. The timing ECO on the extracted wires (`make route-eco`) was not run in this pass. It now retries a detailed route that stops with DRT-1231, which has not yet happened on the full block.
-- IR drop, clocks and electrical: the second pass carries the denser grid, a tie cell for each constant load, the buffered test enable, repair to 200 ps of slew and 80% of each pin's capacitance limit, and a tree with 14 clock pins over 80 ps at the slow corner at global route. None of it has been through a sign-off run.
-- Clock tree: the tree builder clocks the register block's gated words about 60 ps after the mean register. On the second pass's final database the layout check reads 140.3 ps of skew at the slow corner against the specification's 60 ps, 94.4 ps at the fast corner against 40 ps, and 463.4 ps of insertion against 450 ps (`runs/cts_2.rst`, `runs/pass_2.rst`).
-- Comparison with the RTL: the cause is found (`runs/rtl_1.rst`), and the synthesis hook that keeps every flip-flop is committed. The register read now gathers its initial values in two registered halves, so that path is one cycle longer. Both need a new synthesis and layout.
-- Kit-update ECO: the stage (`make eco`), its finishing, its own check and `signoff/rxfe_eco.toml` are written. The stage has been run up to its setup repair on the first pass's database with stand-in parasitics, where moving the 30,537 SLVT cells below x1 to their LVT twins took TNS from -12.2 ns to -59.5 ns. It has not been run to its end, and no ECO view exists.
-- Mutants that survive: an output buffer's idle read enable, which only the macro's own pins show, and which the bench may not reach inside the design to see; and four mutants that change nothing at the ports (an HB2 product-job bit read an even number of edges after it loads, an HB2 output-job load condition off its only used stage, the HB2 fill update moved to idle edges that settle to the same value, and the elastic FIFO's same-edge arrival term, which the halfband latency never exercises). Each has its reason in `doc/verification.rst`.
+- Placement and routing of the new synthesis. Regions that hold each lane's mixer context registers beside its ADC pins took the placement from TNS -97.4 ns to -7.5 ns, but the carriers' initial frequency and ramp are shared by both lanes, so their nets cross the schedule macros, and the third pass's global route did not clear its overflow (1,400 after three extra iterations, against 22 for the second pass's placement). A placement that routes must replace the regions before the next detailed route (`runs/place_4.rst`, `runs/pass_3.rst`).
+- Setup and hold. On the best routed database (second pass) setup is -163.8 ps and hold -7.0 ps in `func`. The third pass's tree stage read -193.3 ps after hold repair moved lane 0's HB2 product rows, which global route repairs again. Repair at global route without the incremental router (GRT-0229) read about 90 ps better than the route that followed. The timing ECO on extracted wires (`make route-eco`) has not been run on the full block. It and the kit-update ECO now share one detailed route that retries on DRT-1231.
+- IR drop, clocks and electrical: the second pass carries the denser grid, a tie cell for each constant load, the buffered test enable and repair to 200 ps of slew and 80% of each pin's capacitance limit. None of it has been through a sign-off run.
+- Clock tree: clock gates now move within the gate tree, which brought the tree stage's register spread to 65.1 ps (slow) and 38.9 ps (fast) with 421.4 ps of insertion on the third pass, against 60 and 40 ps. A history macro hung beside a clock-gate buffer came 111.7 ps early there, and the stage now hangs macros beside register leaves only (16.6 ps at most in a trial). The routed tree of the second pass read 140.3 ps, so the routed spread decides (`runs/cts_3.rst`, `runs/pass_3.rst`).
+- Comparison with the RTL: the cause is found (`runs/rtl_1.rst`), and the synthesis that keeps every flip-flop is in the third pass, which has not reached a final netlist.
+- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. The stage was started on the second pass's final database with the raised extraction; its run had not ended when these figures were taken, and no ECO database, figure or view exists.
+- Mutants that survive: an output buffer's idle read enable, which only the macro's own pins show. A checker bound into the output buffer macros caught it, but sign-off's design check fails a bench that reaches inside the design, so it is not in the bench. Four more change nothing at the ports (an HB2 product-job bit read an even number of edges after it loads, an HB2 output-job load condition off its only used stage, the HB2 fill update moved to idle edges that settle to the same value, and the elastic FIFO's same-edge arrival term, which the halfband latency never exercises). Each has its reason in `doc/verification.rst`.
 - The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
 
 ## Tools
