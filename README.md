@@ -37,6 +37,8 @@ Three layout passes have been made. The first was signed off once (`runs/signoff
 
 The layout figures in the table come from the second pass: commit f0cccb8's flow, built with `make` through the detailed route and finished with `make final FINAL_SOURCE=6_route`, on the synthesized netlist of commit 9e3725b (`runs/pass_2.rst`). The sign-off figures come from the first pass (commit bc1fef3, `runs/signoff_1.rst`). The third pass (`runs/pass_3.rst`) ran commit 090a851's flow from a new synthesis through the clock tree, and its global route was stopped after 37 extra iterations that had not cleared the overflow. Commits after 090a851 fix the macro leaves of the clock tree (41a3c24), add the clock arrival spread to the global-route stage, and give both ECO stages one detailed route with retries on DRT-1231.
 
+`.ci/run` on a clean clone of commit 608fc60, with an empty HOME, ended `ci: 10 passed, 0 failed` in 15.5 minutes. Later commits change only records and documents.
+
 RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). One change was made after it, with its reason in the specification.
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
