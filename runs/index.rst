@@ -151,3 +151,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 1,583 after 3 extra iterations
      -
      -
+   * - :doc:`eco_1`
+     - kit-update ECO on the second pass's database, to its incremental global route
+     - -81.2 (estimate)
+     - -20,245
+     - +10.0
+     -
+     -
+     -
