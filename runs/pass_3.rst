@@ -86,6 +86,6 @@ Overflow by 20 um bin (x to the right, y upward, die um):
       0     0    0    0    0    0    0    0    0    0
             0   20   40   60   80  100  120  140  160
 
-The overflow lies in a band from x = 80 to 180 um just north of the ring regions, where the history macros start, and in the column beside and above the schedule macros. The ring registers were pulled against the regions' north edge (lane 0's median at y = 37.3 um in a region that ends at 38 um), towards the register block that holds their initial values, so their nets crowd the channels between the history macros. The regions cure the timing and cause the congestion, so they must move. Two trials of other region places are in :doc:`place_4`.
+The overflow lies in a band from x = 80 to 180 um just north of the ring regions, where the history macros start, and in the column beside and above the schedule macros. The ring registers were pulled against the regions' north edge (lane 0's median at y = 37.3 um in a region that ends at 38 um), towards the register block that holds their initial values, so their nets crowd the channels between the history macros. The regions cure the timing and cause the congestion, so they must move. Three trials of other region places are in :doc:`place_4`, and none routed better with good timing.
 
 Not run in this pass: repair at global route, detailed route, final timing, the layout check on routed wires, scan shift and the sign-off run.

@@ -70,7 +70,12 @@ The third pass's global route did not converge with these regions (:doc:`pass_3`
      - -185.8
      - -118.6
      - 6,657
+   * - pair
+     - both 58 x 15 side by side, north of the schedule macros (y 84.5 to 99.5)
+     - -427.5
+     - -268.0
+     - 18,545
 
-The overflow sits over and north of the schedule macros (die x from 120 to 160 um, y from 40 to 120 um) and in the band where the history row starts. The cause is in the register map. The initial frequency and ramp of each carrier (320 bits in ``control.regs.gen_carrier``) are shared by both lanes, and each lane loads them into its own ring. With lane 0's ring west of the schedule macros and lane 1's east of them, every one of those bits, and the schedule's load fields, must cross the macro column, which only M5 to M7 can pass over. The north regions keep the rings away from their mixer datapaths at the south edge, and timing was worse than with no regions at all.
+The overflow sits over and north of the schedule macros (die x from 120 to 160 um, y from 40 to 120 um) and in the band where the history row starts. The cause is in the register map. The initial frequency and ramp of each carrier (320 bits in ``control.regs.gen_carrier``) are shared by both lanes, and each lane loads them into its own ring. With lane 0's ring west of the schedule macros and lane 1's east of them, every one of those bits, and the schedule's load fields, must cross the macro column, which only M5 to M7 can pass over. The north regions keep the rings away from their mixer datapaths at the south edge, and timing was worse than with no regions at all. Both rings side by side north of the schedule macros, where the shared registers could sit between them, fit only a 15 um strip under the transit band, and that was worse again in timing and in overflow.
 
-The regions stay in the flow (commit 090a851) until a placement that routes replaces them. Not tried yet: both rings side by side north of the schedule macros, where the shared registers can sit between them, and no regions with a buffer tree for the ADC valid planned from the pins.
+The regions stay in the flow (commit 090a851) until a placement that routes replaces them. Not tried yet: no regions, with a buffer tree for the ADC valid planned from the pins, and regions for the rings together with the shared initial-value registers kept apart from the schedule column.
