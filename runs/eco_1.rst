@@ -43,6 +43,6 @@ The raise cost 13 ns of total slack. The worst slack read 9.8 ps better on the n
 Routing
 -------
 
-Legalization moved only new and resized cells. The wires of 17,761 changed nets were taken off, and those of 68,602 nets beside the 6,144 changed cells too, as a guard against DRT-1231. The incremental global route of those nets then ran for over an hour, disabling the non-default rule of several clock nets to reduce congestion, and had not ended when this record was written.
+Legalization moved only new and resized cells. The wires of 17,761 changed nets were taken off, and those of 68,602 nets beside the 6,144 changed cells too, as a guard against DRT-1231. The incremental global route of those nets then ran for about an hour and three quarters without printing a further iteration, disabling the non-default rule of three clock nets to reduce congestion, and we stopped the run (2 h 18 min in all) before it ended.
 
 Not run: the detailed route, finishing, final timing, the ECO check on an ECO database and the sign-off run of ``signoff/rxfe_eco.toml``. The neighbour rip-up touches 40% of the nets, which makes the ECO route close to a full detailed route. Now that the detailed route retries on DRT-1231, a smaller rip-up is the first thing to try.

@@ -62,7 +62,7 @@ Open:
 - IR drop, clocks and electrical: the second pass carries the denser grid, a tie cell for each constant load, the buffered test enable and repair to 200 ps of slew and 80% of each pin's capacitance limit. None of it has been through a sign-off run.
 - Clock tree: clock gates now move within the gate tree, which brought the tree stage's register spread to 65.1 ps (slow) and 38.9 ps (fast) with 421.4 ps of insertion on the third pass, against 60 and 40 ps. A history macro hung beside a clock-gate buffer came 111.7 ps early there, and the stage now hangs macros beside register leaves only (16.6 ps at most in a trial). The routed tree of the second pass read 140.3 ps, so the routed spread decides (`runs/cts_3.rst`, `runs/pass_3.rst`).
 - Comparison with the RTL: the cause is found (`runs/rtl_1.rst`), and the synthesis that keeps every flip-flop is in the third pass, which has not reached a final netlist.
-- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the second pass's final database the stage replaced all 1,732 AOI/OAI instances with a three-input group and all 31,008 SLVT instances below x1, and repair on the raised wires reached -81.2 ps of setup on its own estimate, with hold met (`runs/eco_1.rst`). Its incremental global route had not ended at this commit, so no ECO database, figure or view exists.
+- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the second pass's final database the stage replaced all 1,732 AOI/OAI instances with a three-input group and all 31,008 SLVT instances below x1, and repair on the raised wires reached -81.2 ps of setup on its own estimate, with hold met (`runs/eco_1.rst`). Its incremental global route, over 86,000 nets whose wires were taken off, had not ended after about an hour and three quarters and was stopped, so no ECO database, figure or view exists.
 - Mutants that survive: an output buffer's idle read enable, which only the macro's own pins show. A checker bound into the output buffer macros caught it, but sign-off's design check fails a bench that reaches inside the design, so it is not in the bench. Four more change nothing at the ports (an HB2 product-job bit read an even number of edges after it loads, an HB2 output-job load condition off its only used stage, the HB2 fill update moved to idle edges that settle to the same value, and the elastic FIFO's same-edge arrival term, which the halfband latency never exercises). Each has its reason in `doc/verification.rst`.
 - The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
 
