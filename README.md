@@ -6,7 +6,7 @@ Newark-RXFE is the receive front end of a handset modem for satellite-direct (NT
 
 ## Targets and results
 
-Three layout passes have been made. The first was signed off once (`runs/signoff_1.rst`, commit bc1fef3). The second (`runs/pass_2.rst`, flow of commit f0cccb8) is the best routed database, measured with the flow's own reports and our own checks, not with a sign-off run. The third (`runs/pass_3.rst`, commit 090a851) starts from the new synthesis and stopped at global route, where regions that hold the mixer context registers near their ADC pins left overflow that the router did not clear. The last column names the run of each figure.
+Three layout passes have been made. The first went through one full sign-off run, which did not pass (`runs/signoff_1.rst`, commit bc1fef3). The second (`runs/pass_2.rst`, flow of commit f0cccb8) is the best routed database, measured with the flow's own reports and our own checks, not with a sign-off run. The third (`runs/pass_3.rst`, commit 090a851) starts from the new synthesis and stopped at global route, where regions that hold the mixer context registers near their ADC pins left overflow that the router did not clear. The last column names the run of each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
