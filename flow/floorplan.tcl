@@ -267,27 +267,10 @@ foreach {stage x} $fences {
 }
 
 # Mixer context rings
-# Placed by wirelength alone, the 438 context registers of each lane's mixer
-# sat 100 um north of its ADC pins, between the register block that holds
-# their initial values and the other lane, and the ADC valid reached their
-# selects over 150 um of wire. Each lane's ring gets an inclusive region
-# beside the schedule macros, south of the history row, next to its ADC pins.
-set ring_width 58.0
-set ring_height 38.0
-foreach {lane x} [list 0 [expr {$centre - 17.0 - $ring_width}] 1 [expr {$centre + 17.0}]] {
-  set region [odb::dbRegion_create $block mixer_ring_$lane]
-  odb::dbBox_create $region \
-    [expr {round(($margin + $x) * $dbu)}] [expr {round($margin * $dbu)}] \
-    [expr {round(($margin + $x + $ring_width) * $dbu)}] [expr {round(($margin + $ring_height) * $dbu)}]
-  set group [odb::dbGroup_create $region mixer_ring_$lane]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match "lane${lane}.mixer.ring_*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members != 438} { fail "lane $lane mixer ring has $members registers" }
-}
+# Regions that held each lane's 438 context registers beside its ADC pins
+# took placement from TNS -97.4 ns to -7.5 ns, but the carriers' initial
+# frequency and ramp, which both lanes load, then crossed the schedule macros
+# and global route kept 1,400 overflows against 6 without them. The rings are
+# placed by wirelength until a placement that routes replaces the regions.
 
 write_db $build/2_floorplan.odb
