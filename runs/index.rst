@@ -159,3 +159,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`place_5`
+     - placement of the third synthesis: initial-value regions, and no ring regions (fourth pass)
+     - -130.6
+     - -97,359
+     - -13.9
+     - 6 after 3 extra iterations
+     -
+     -
