@@ -535,59 +535,12 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route, $ripped of them ripped up here"
 
-# Neighbours of changed cells
-# The timing ECO on the routed database met DRT-1231 (a pin without an access
-# point) beside a resized cell, so the signal nets of every cell within a
-# micron and a row of a cell whose footprint or place changed lose their
-# wires too. Nets of more than 40 pins and clock nets keep theirs.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists old_master($name)] && $old_location($name) eq [$inst getLocation] &&
-      [footprint [$inst getMaster]] == [footprint [$db findMaster $old_master($name)]]} continue
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu / 3}] \
-                           [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu / 3}]]
-}
-set bin [expr {5 * $dbu}]
-array unset near
-foreach box $changed_boxes {
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      lappend near($bx,$by) $box
-    }
-  }
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set touching 0
-  foreach key [list "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
-                 "[expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]"] {
-    if {![info exists near($key)]} continue
-    foreach other $near($key) {
-      lassign $other x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set touching 1
-        break
-      }
-    }
-  }
-  if {!$touching} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[llength [$net getITerms]] > 40} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr neighbour_nets
-    incr rerouted
-  }
-}
-puts "eco: [llength $changed_boxes] changed cells, wires taken off $neighbour_nets nets of their neighbours"
+# Neighbours of changed cells keep their wires. Taking off the wires of every
+# net within a micron of a changed cell (68,602 nets beside 17,761 changed ones
+# on the second pass) left an incremental global route that had not ended after
+# an hour and three quarters. A pin that loses its access is met in the
+# detailed route instead, which takes off the wires of that cell's nets and
+# runs again (flow/route_retry.tcl).
 
 # Global route
 run_step "global route" { global_route -end_incremental }
@@ -596,7 +549,7 @@ write_db $eco_build/6_eco_global_route.odb
 # Summary
 proc write_summary {file} {
   global counts_before counts_after swapped decomposed added_cells resized repair_added
-  global rerouted ripped neighbour_nets timing_closed timing_raised timing_repaired extra_lines
+  global rerouted ripped timing_closed timing_raised timing_repaired extra_lines
   set out [open $file w]
   foreach {stage counts} [list before $counts_before after $counts_after] {
     foreach class {aoi_oai_three_input slvt_below_x1 other} {
@@ -613,7 +566,6 @@ proc write_summary {file} {
   puts $out "registers_set_back $::restored"
   puts $out "nets_rerouted $rerouted"
   puts $out "nets_ripped_up $ripped"
-  puts $out "neighbour_nets_ripped_up $neighbour_nets"
   foreach {stage timing} [list closed $timing_closed raised $timing_raised repaired $timing_repaired] {
     dict for {key value} $timing {
       puts $out [format "%s_%s %.1f" $stage $key $value]

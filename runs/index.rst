@@ -167,3 +167,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 6 after 3 extra iterations
      -
      -
+   * - :doc:`eco_2`
+     - kit-update ECO on the second pass's database, without the neighbour rip-up, to 30% of the first detailed-route iteration
+     - -81.2 (estimate)
+     - -20,245
+     - +10.0
+     -
+     -
+     -
