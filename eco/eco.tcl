@@ -549,7 +549,7 @@ write_db $eco_build/6_eco_global_route.odb
 # Summary
 proc write_summary {file} {
   global counts_before counts_after swapped decomposed added_cells resized repair_added
-  global rerouted ripped timing_closed timing_raised timing_repaired extra_lines
+  global rerouted ripped timing_closed timing_raised timing_repaired
   set out [open $file w]
   foreach {stage counts} [list before $counts_before after $counts_after] {
     foreach class {aoi_oai_three_input slvt_below_x1 other} {
@@ -571,10 +571,8 @@ proc write_summary {file} {
       puts $out [format "%s_%s %.1f" $stage $key $value]
     }
   }
-  foreach line $extra_lines { puts $out $line }
   close $out
 }
-set extra_lines {}
 set summary_file $eco_build/eco_summary.txt
 write_summary $summary_file
 
@@ -584,21 +582,4 @@ if {[setting RXFE_ECO_STOP ""] eq "global_route"} {
   exit 0
 }
 
-# Detailed route
-set drc_report $eco_build/eco_drc.rpt
-file delete $drc_report
-route_with_retry $drc_report $eco_build/eco_drt
-set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
-if {![design_is_routed -verbose]} {
-  write_db $eco_build/6_eco_open.odb
-  fail "ECO route left nets open, see 6_eco_open.odb"
-}
-set antennas [check_antennas -report_file $eco_build/eco_antennas.rpt]
-write_db $eco_build/6_eco.odb
-
-lappend extra_lines "drc_violations $violations" "antenna_nets $antennas"
-write_summary $summary_file
-puts [read [open $summary_file]]
-if {$violations || $antennas} {
-  puts "FLOW MISS: ECO route left $violations violations and $antennas antenna nets"
-}
+source eco/eco_route.tcl

@@ -19,7 +19,7 @@ eco_check = ECO_START=$(ECO_START) ECO_DB=$(1) ECO_BANNED=$(ECO_KIT)/banned_cell
 eco: $(ECO_FINAL_FILES)
 eco-views: $(ECO_VIEW_FILES)
 
-$(ECO_BUILD)/6_eco.odb: $(ECO_START) $(ECO_KIT_FILES) eco/eco.tcl flow/route_retry.tcl $(ECO_STAGE_TCL)
+$(ECO_BUILD)/6_eco.odb: $(ECO_START) $(ECO_KIT_FILES) eco/eco.tcl eco/eco_route.tcl flow/route_retry.tcl $(ECO_STAGE_TCL)
 	mkdir -p $(ECO_BUILD)
 	set -o pipefail; RXFE_ECO_IN=$(ECO_START) RXFE_ECO_BUILD=$(ECO_BUILD) RXFE_ECO_KIT=$(ECO_KIT) \
 	  $(call eco_openroad,$(ROUTE_THREADS)) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log

@@ -175,3 +175,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`pass_4`
+     - third synthesis without ring regions, through the global route's setup repair
+     - -292.7 (global route, repair estimate)
+     - -103,563
+     - -72.0
+     - 0 after 13 extra iterations
+     -
+     -

@@ -1,0 +1,39 @@
+Pass 4: the third synthesis placed without ring regions, to global route
+========================================================================
+
+The fourth pass is ``make`` from commit e76b90c on the third pass's synthesized netlist (139,822 logic cells, every flip-flop kept): the floorplan without the mixer ring regions (:doc:`place_5`), then placement, the clock tree (with commit 41a3c24's macro leaves) and global route. Thread counts: 6 up to placement, 8 for the tree and global route.
+
+Placement
+---------
+
+::
+
+    [INFO RSZ-0038] Inserted 20087 buffers in 5171 nets.
+    repair_design timing: setup WNS -909.3 ps TNS -507410.5 ps (slow), hold WNS -13.9 ps TNS -1614.2 ps (fast)
+    place timing: setup WNS -130.6 ps TNS -97358.5 ps (slow), hold WNS -13.9 ps TNS -1650.6 ps (fast)
+
+These equal the no-region trial of :doc:`place_5`.
+
+Clock tree
+----------
+
+::
+
+    cts timing: setup WNS -191.8 ps TNS -204922.5 ps (slow), hold WNS -59.8 ps TNS -75581.4 ps (fast)
+    [INFO RSZ-0032] Inserted 2415 hold buffers.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    cts_repaired timing: setup WNS -139.5 ps TNS -15245.1 ps (slow), hold WNS -18.7 ps TNS -365.1 ps (fast)
+
+The stage's closing report reads a setup skew of 219.5 ps for ``core_clk`` (source latency 445.6 ps at an HB2 stage register, 256.1 ps at the HB2 output clock gate). The layout check could not be run on this database: it needs a SPEF, and the tree stage writes none.
+
+Global route
+------------
+
+The first route converged after 13 extra iterations with no overflow and 1,309,198 um of wire::
+
+    M2 64.39%   M3 44.62%   M4 43.48%   M5 16.97%   M6 28.17%   M7 2.81%
+    global_route timing: setup WNS -389.1 ps TNS -165889.5 ps (slow), hold WNS -54.5 ps TNS -2029.0 ps (fast)
+
+From the tree stage's -139.5 ps, the global-route estimate lost 250 ps, against 47 ps in :doc:`pass_2`. Electrical repair then took the worst path (lane 1's resampler input pointer, ``read_position[10]``) to -455.2 ps, and setup repair brought it to -292.7 ps (TNS -103.6 ns, 2,402 endpoints), unable to repair the rest. Hold repair started on 1,646 endpoints at -72.0 ps. The cause of the 250 ps was not traced: a session that routed the tree database again to report the paths was stopped in its pin access.
+
+The stage was stopped in its hold repair, 70 minutes in, because no detailed route of a database this far from timing could lead to a sign-off run in the time left, and the machine's memory was needed for the kit-update ECO's detailed route (:doc:`eco_2`). Not run: the rest of the global-route stage, the detailed route, finishing and a sign-off run.
