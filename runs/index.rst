@@ -183,3 +183,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 13 extra iterations
      -
      -
+   * - :doc:`rtl_2`
+     - sign-off ``rtl`` group alone on the fourth pass's tree-stage netlist: pass
+     -
+     -
+     -
+     -
+     -
+     -
