@@ -168,7 +168,7 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
    * - :doc:`eco_2`
-     - kit-update ECO on the second pass's database, without the neighbour rip-up, to 30% of the first detailed-route iteration
+     - kit-update ECO on the second pass's database, without the neighbour rip-up: global route ends; detailed route stopped at 38,892 violations after two iterations
      - -81.2 (estimate)
      - -20,245
      - +10.0

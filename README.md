@@ -6,11 +6,11 @@ Newark-RXFE is the receive front end of a handset modem for satellite-direct (NT
 
 ## Targets and results
 
-Three layout passes have been made. The first went through one full sign-off run, which did not pass (`runs/signoff_1.rst`, commit bc1fef3). The second (`runs/pass_2.rst`, flow of commit f0cccb8) is the best routed database, measured with the flow's own reports and our own checks, not with a sign-off run. The third (`runs/pass_3.rst`, commit 090a851) starts from the new synthesis and stopped at global route, where regions that hold the mixer context registers near their ADC pins left overflow that the router did not clear. The last column names the run of each figure.
+Four layout passes have been made. The first went through one full sign-off run, which did not pass (`runs/signoff_1.rst`, commit bc1fef3). The second (`runs/pass_2.rst`, flow of commit f0cccb8) is the best routed database, measured with the flow's own reports and our own checks, not with a sign-off run. The third (`runs/pass_3.rst`, commit 090a851) starts from the new synthesis that keeps every flip-flop and stopped at global route, where regions that held the mixer context registers near their ADC pins left overflow. The fourth (`runs/pass_4.rst`, commit e76b90c) places the same synthesis without those regions; its global route converged without overflow, but setup read -292.7 ps after the stage's repair and the pass was stopped there. The last column names the run of each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: rtl, ir, slack, clocks and electrical open on the first pass | `runs/signoff_1.rst` |
+| Sign-off | SIGNOFF PASS | not signed off: rtl, ir, slack, clocks and electrical open on the first pass; the rtl group alone passes on the new synthesis (tree-stage netlist of the fourth pass) | `runs/signoff_1.rst`, `runs/rtl_2.rst` |
 | Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | sign-off bench |
 | Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 139,822 (every flip-flop kept; 138,205 before) | `runs/pass_3.rst`, synthesis |
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
@@ -35,9 +35,9 @@ Three layout passes have been made. The first went through one full sign-off run
 
 ## Status
 
-The layout figures in the table come from the second pass: commit f0cccb8's flow, built with `make` through the detailed route and finished with `make final FINAL_SOURCE=6_route`, on the synthesized netlist of commit 9e3725b (`runs/pass_2.rst`). The sign-off figures come from the first pass (commit bc1fef3, `runs/signoff_1.rst`). The third pass (`runs/pass_3.rst`) ran commit 090a851's flow from a new synthesis through the clock tree, and its global route was stopped after 37 extra iterations that had not cleared the overflow. Commits after 090a851 fix the macro leaves of the clock tree (41a3c24), add the clock arrival spread to the global-route stage, and give both ECO stages one detailed route with retries on DRT-1231.
+The layout figures in the table come from the second pass: commit f0cccb8's flow, built with `make` through the detailed route and finished with `make final FINAL_SOURCE=6_route`, on the synthesized netlist of commit 9e3725b (`runs/pass_2.rst`). The sign-off figures come from the first pass (commit bc1fef3, `runs/signoff_1.rst`). The third pass (`runs/pass_3.rst`) ran commit 090a851's flow from a new synthesis through the clock tree, and its global route was stopped after 37 extra iterations that had not cleared the overflow. The fourth pass (`runs/pass_4.rst`) ran commit e76b90c's flow, without the ring regions, from the same synthesis: global route converged clean, and the pass was stopped in that stage's repair at -292.7 ps, too far from timing to be worth a detailed route. The `rtl` group alone passes on its tree-stage netlist (`runs/rtl_2.rst`). The kit-update ECO was run again on the second pass's database with a smaller rip-up and a detailed route of its own, which was stopped after two iterations (`runs/eco_2.rst`).
 
-`.ci/run` on a clean clone of commit 608fc60, with an empty HOME, ended `ci: 10 passed, 0 failed` in 15.5 minutes. Later commits change only records and documents.
+`.ci/run` on a clean clone of commit 009cece, with an empty HOME, ended `ci: 10 passed, 0 failed` in 24.4 minutes with a detailed route running beside it (18.4 minutes alone, on commit aeafa08). Later commits change only records and documents.
 
 RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). One change was made after it, with its reason in the specification.
 
@@ -57,12 +57,12 @@ Closed:
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
 
 Open:
-- Placement and routing of the new synthesis. Regions that hold each lane's mixer context registers beside its ADC pins took the placement from TNS -97.4 ns to -7.5 ns, but the carriers' initial frequency and ramp are shared by both lanes, so their nets cross the schedule macros, and the third pass's global route did not clear its overflow (1,400 after three extra iterations, against 22 for the second pass's placement). A placement that routes must replace the regions before the next detailed route (`runs/place_4.rst`, `runs/pass_3.rst`).
+- Placement and routing of the new synthesis. Regions that hold each lane's mixer context registers beside its ADC pins took placement from TNS -97.4 ns to -7.5 ns, and with the carriers' shared initial registers in a region north of the schedule macros to -53.9 ps and -10.0 ns, but global route then overflowed (1,400 and 3,113) on the horizontal layers over the schedule column, which M6 alone crosses (`runs/place_4.rst`, `runs/place_5.rst`). Without regions (the flow since commit e76b90c) global route converges clean, but the fourth pass read -389.1 ps at global route against -139.5 ps after the tree, and -292.7 ps after the stage's repair; that 250 ps loss is not yet traced (`runs/pass_4.rst`).
 - Setup and hold. On the best routed database (second pass) setup is -163.8 ps and hold -7.0 ps in `func`. The third pass's tree stage read -193.3 ps after hold repair moved lane 0's HB2 product rows, which global route repairs again. Repair at global route without the incremental router (GRT-0229) read about 90 ps better than the route that followed. The timing ECO on extracted wires (`make route-eco`) has not been run on the full block. It and the kit-update ECO now share one detailed route that retries on DRT-1231.
 - IR drop, clocks and electrical: the second pass carries the denser grid, a tie cell for each constant load, the buffered test enable and repair to 200 ps of slew and 80% of each pin's capacitance limit. None of it has been through a sign-off run.
 - Clock tree: clock gates now move within the gate tree, which brought the tree stage's register spread to 65.1 ps (slow) and 38.9 ps (fast) with 421.4 ps of insertion on the third pass, against 60 and 40 ps. A history macro hung beside a clock-gate buffer came 111.7 ps early there, and the stage now hangs macros beside register leaves only (16.6 ps at most in a trial). The routed tree of the second pass read 140.3 ps, so the routed spread decides (`runs/cts_3.rst`, `runs/pass_3.rst`).
-- Comparison with the RTL: the cause is found (`runs/rtl_1.rst`), and the synthesis that keeps every flip-flop is in the third pass, which has not reached a final netlist.
-- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the second pass's final database the stage replaced all 1,732 AOI/OAI instances with a three-input group and all 31,008 SLVT instances below x1, and repair on the raised wires reached -81.2 ps of setup on its own estimate, with hold met (`runs/eco_1.rst`). Its incremental global route, over 86,000 nets whose wires were taken off, had not ended after about an hour and three quarters and was stopped, so no ECO database, figure or view exists.
+- Comparison with the RTL: the cause was merged flip-flops (`runs/rtl_1.rst`). The synthesis that keeps every flip-flop passes the `rtl` group with every register and macro input proved, run alone on the fourth pass's tree-stage netlist (`runs/rtl_2.rst`); no final netlist of it has been through a full sign-off run.
+- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the second pass's final database the stage replaced all 1,732 AOI/OAI instances with a three-input group and all 31,008 SLVT instances below x1, and repair on the raised wires reached -81.2 ps of setup on its own estimate, with hold met (`runs/eco_1.rst`). With only the changed nets' wires taken off (17,761 nets) its incremental global route now ends within minutes; its detailed route, now a stage of its own that retries on DRT-1231 (which it met once, and passed), had 88,826 violations after its first iteration and 38,892 after its second, and was stopped, so no ECO database, figure or view exists yet (`runs/eco_2.rst`).
 - Mutants that survive: an output buffer's idle read enable, which only the macro's own pins show. A checker bound into the output buffer macros caught it, but sign-off's design check fails a bench that reaches inside the design, so it is not in the bench. Four more change nothing at the ports (an HB2 product-job bit read an even number of edges after it loads, an HB2 output-job load condition off its only used stage, the HB2 fill update moved to idle edges that settle to the same value, and the elastic FIFO's same-edge arrival term, which the halfband latency never exercises). Each has its reason in `doc/verification.rst`.
 - The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
 
