@@ -34,6 +34,13 @@ The first route converged after 13 extra iterations with no overflow and 1,309,1
     M2 64.39%   M3 44.62%   M4 43.48%   M5 16.97%   M6 28.17%   M7 2.81%
     global_route timing: setup WNS -389.1 ps TNS -165889.5 ps (slow), hold WNS -54.5 ps TNS -2029.0 ps (fast)
 
-From the tree stage's -139.5 ps, the global-route estimate lost 250 ps, against 47 ps in :doc:`pass_2`. Electrical repair then took the worst path (lane 1's resampler input pointer, ``read_position[10]``) to -455.2 ps, and setup repair brought it to -292.7 ps (TNS -103.6 ns, 2,402 endpoints), unable to repair the rest. Hold repair started on 1,646 endpoints at -72.0 ps. The cause of the 250 ps was not traced: a session that routed the tree database again to report the paths was stopped in its pin access.
+From the tree stage's -139.5 ps, the global-route estimate lost 250 ps, against 47 ps in :doc:`pass_2`. Electrical repair then took the worst path (lane 1's resampler input pointer, ``read_position[10]``) to -455.2 ps, and setup repair brought it to -292.7 ps (TNS -103.6 ns, 2,402 endpoints), unable to repair the rest. Hold repair started on 1,646 endpoints at -72.0 ps. To see where the 250 ps went, a session of its own read the tree database, routed it globally with the stage's own settings (layer RC and adjustments) and reported the worst path on the global-route estimate. It is the resampler's delay accumulator into its input pointer, one of the two risk paths of the requirements (``lane1.resampler.farrow.rate_stage[17]`` to ``read_position[10]``, 33 cells), at -389.1 ps, the same figure as the stage's::
+
+    clock network delay at launch   508.4 ps     at capture   423.4 ps (CRPR +22.1)
+    _192720_/Y  AOI22x1_ASAP7_75t_SL        14.2 fF   slew 159.3 ps   delay  83.0 ps  (+9.6 ps wire)
+    _192739_/Y  O2A1O1Ixp5_ASAP7_75t_SL     18.0 fF   slew 375.7 ps   delay 157.5 ps  (+36.9 ps wire)
+    data arrival 1680.2 ps, required 1291.1 ps
+
+Three things add up on it. The launch register is clocked 85 ps after the capture register (63 ps after pessimism removal), and 58 ps above the specification's 450 ps of insertion. Two weak cells drive long wires: an ``O2A1O1Ixp5`` into 18.0 fF at 375.7 ps of slew costs about 194 ps with its wire, and an ``AOI22x1`` into 14.2 fF about 93 ps, where placement's estimate of the same nets was lower and repair had left them unbuffered. The rest is 33 cells of logic, which at placement alone was -120 ps (:doc:`place_5`). Setup repair later in the stage did not mend this path (-292.7 ps after it). The session's comparison of each endpoint's slack on both estimates stopped on an error in our own script and gave no table. So the first causes to fix are the clock arrival spread of the resampler's registers and repair of slew on weak drivers before global route, both items of the closure's clock-tree and electrical classes.
 
 The stage was stopped in its hold repair, 70 minutes in, because no detailed route of a database this far from timing could lead to a sign-off run in the time left, and the machine's memory was needed for the kit-update ECO's detailed route (:doc:`eco_2`). Not run: the rest of the global-route stage, the detailed route, finishing and a sign-off run.

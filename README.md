@@ -57,7 +57,7 @@ Closed:
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
 
 Open:
-- Placement and routing of the new synthesis. Regions that hold each lane's mixer context registers beside its ADC pins took placement from TNS -97.4 ns to -7.5 ns, and with the carriers' shared initial registers in a region north of the schedule macros to -53.9 ps and -10.0 ns, but global route then overflowed (1,400 and 3,113) on the horizontal layers over the schedule column, which M6 alone crosses (`runs/place_4.rst`, `runs/place_5.rst`). Without regions (the flow since commit e76b90c) global route converges clean, but the fourth pass read -389.1 ps at global route against -139.5 ps after the tree, and -292.7 ps after the stage's repair; that 250 ps loss is not yet traced (`runs/pass_4.rst`).
+- Placement and routing of the new synthesis. Regions that hold each lane's mixer context registers beside its ADC pins took placement from TNS -97.4 ns to -7.5 ns, and with the carriers' shared initial registers in a region north of the schedule macros to -53.9 ps and -10.0 ns, but global route then overflowed (1,400 and 3,113) on the horizontal layers over the schedule column, which M6 alone crosses (`runs/place_4.rst`, `runs/place_5.rst`). Without regions (the flow since commit e76b90c) global route converges clean, but the fourth pass read -389.1 ps at global route against -139.5 ps after the tree, and -292.7 ps after the stage's repair. On the worst path (the resampler's delay accumulator into its input pointer, a named risk) the launch register is clocked 85 ps after the capture register, and two weak cells (an `O2A1O1Ixp5` into 18.0 fF at 375.7 ps of slew, an `AOI22x1` into 14.2 fF) cost about 290 ps with their wires (`runs/pass_4.rst`).
 - Setup and hold. On the best routed database (second pass) setup is -163.8 ps and hold -7.0 ps in `func`. The third pass's tree stage read -193.3 ps after hold repair moved lane 0's HB2 product rows, which global route repairs again. Repair at global route without the incremental router (GRT-0229) read about 90 ps better than the route that followed. The timing ECO on extracted wires (`make route-eco`) has not been run on the full block. It and the kit-update ECO now share one detailed route that retries on DRT-1231.
 - IR drop, clocks and electrical: the second pass carries the denser grid, a tie cell for each constant load, the buffered test enable and repair to 200 ps of slew and 80% of each pin's capacitance limit. None of it has been through a sign-off run.
 - Clock tree: clock gates now move within the gate tree, which brought the tree stage's register spread to 65.1 ps (slow) and 38.9 ps (fast) with 421.4 ps of insertion on the third pass, against 60 and 40 ps. A history macro hung beside a clock-gate buffer came 111.7 ps early there, and the stage now hangs macros beside register leaves only (16.6 ps at most in a trial). The routed tree of the second pass read 140.3 ps, so the routed spread decides (`runs/cts_3.rst`, `runs/pass_3.rst`).
