@@ -16,7 +16,7 @@ Four layout passes have been made. The first went through one full sign-off run,
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
 | Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -163.8 ps, TNS -27.2 ns, led by `adc0_valid` into lane 0's mixer ring registers (first pass: -135.9 ps) | `runs/pass_2.rst`, final timing |
 | Hold WNS, fast corner | met | -7.0 ps in `func`, +3.1 ps in `shift` | `runs/pass_2.rst`, final timing |
-| Risk path: delay accumulator to input pointer | met | -17.7 ps (`fraction_stage` to `read_position`) | `runs/pass_2.rst`, final timing |
+| Risk path: delay accumulator to input pointer | met | -17.7 ps (`fraction_stage` to `read_position`); -389.1 ps on the fourth pass's global-route estimate (`rate_stage` to `read_position`) | `runs/pass_2.rst`, final timing; `runs/pass_4.rst` |
 | Risk path: epoch load through the schedule macro | met | +530.6 ps (schedule macro to its capture register) | `runs/pass_2.rst`, final timing |
 | Setup, shift mode (10 ns) | met | +759.5 ps | `runs/pass_2.rst`, final timing |
 | Detailed route | no violations | 0 violations, 0 antenna nets, 1,075,132 um of wire | `runs/pass_2.rst` |
