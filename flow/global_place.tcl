@@ -14,7 +14,10 @@ remove_buffers
 # Global placement
 # Timing-driven reweighting runs a virtual repair of all 150,000 cells in every round, which took
 # over half an hour here, so placement is wirelength driven and the repair stages follow.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# Placement is routability driven because the resampler logic between the output buffer macros
+# and the transit band left no horizontal tracks there, and global route took a 15.8 um net on
+# the resampler's risk path 119 um round by the north edge (17.4 fF against 2.8 fF estimated).
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
 
 # Scan chains by location
 source flow/scan_stitch.tcl
