@@ -55,8 +55,12 @@ proc setup_wns {} {
 # extracted wires can gain as well.
 set repair_rounds 1
 for {set round 1} {$round <= $repair_rounds} {incr round} {
+  # test_mode is released as at placement, since the routed clock gates'
+  # scan-enable pins were up to 0.5 ns of slew at sign-off
   if {$round == 1} {
+    unset_case_analysis [get_ports test_mode]
     repair_electrical
+    set_case_analysis 0 [get_ports test_mode]
   }
   repair_timing -setup -repair_tns 100 -max_utilization 85
   repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -max_utilization 85
