@@ -209,22 +209,44 @@ proc scan_cut {sequence chain_count} {
   return $chains
 }
 
-# Keep synchronizers off both ends of a chain
+# A flop whose clock pin is not behind a clock gate
+proc scan_ungated {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [scan_net_driver $net]
+  return [expr {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc scan_end_ok {unit first_stages} {
+  return [expr {[llength $unit] == 1 && [lindex $unit 0] ni $first_stages && [scan_ungated [lindex $unit 0]]}]
+}
+
+# Chain ends
+# Synchronizers stay off both ends. The end flops are port registers for
+# scan_in and scan_out, and a gated word at the end of a chain was clocked
+# 78 ps after the mean register at sign-off, so both ends take ungated flops.
 proc scan_clear_ends {chain first_stages} {
   foreach end {last first} {
     set index [expr {$end eq "last" ? [llength $chain] - 1 : 0}]
     set unit [lindex $chain $index]
-    if {[llength $unit] == 1 && [lindex $unit 0] ni $first_stages} {
+    if {[scan_end_ok $unit $first_stages]} {
       continue
     }
     set step [expr {$end eq "last" ? -1 : 1}]
     for {set i [expr {$index + $step}]} {$i >= 0 && $i < [llength $chain]} {incr i $step} {
       set other [lindex $chain $i]
-      if {[llength $other] == 1 && [lindex $other 0] ni $first_stages} {
+      if {[scan_end_ok $other $first_stages]} {
         set chain [lreplace $chain $i $i $unit]
         set chain [lreplace $chain $index $index $other]
         break
       }
+    }
+  }
+  foreach index [list 0 [expr {[llength $chain] - 1}]] {
+    if {![scan_end_ok [lindex $chain $index] $first_stages]} {
+      error "scan_stitch: no ungated flop for an end of a chain of [llength $chain] units"
     }
   }
   return $chain
