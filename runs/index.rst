@@ -191,3 +191,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`signoff_2`
+     - sign-off physical groups on the second pass's routed database: IR and power pass; slack, clocks and electrical fail
+     - -137.6 (extracted)
+     - -21,730
+     - -5.0
+     -
+     -
+     -
