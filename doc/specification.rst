@@ -217,7 +217,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 
 Scan has 16 chains, 15 on ``core_clk`` and one on ``ring_clk``. No chain crosses a domain or ends on the first stage of a synchronizer. Register groups that share an enable are clock gated with the kit's integrated clock gate, whose test enable is tied to ``test_mode``. The transit stages have no reset and no clock gate.
 
-While ``test_mode`` is high every clock gate is open, so each gated register loads on every edge. The ring registers ``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and the ``INIT_*`` words all load from the one register that holds the request being carried out. After ``test_mode`` has been high with ``scan_en`` low, they therefore read back as one common word, cut to each register's width, whatever was written before. The block keeps neither its configuration nor its datapath state through test mode, and it is reset before functional use.
+While ``test_mode`` is high every clock gate is open, so each gated register loads on every edge. The ring registers ``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and the ``INIT_*`` words all load from the one register that holds the request being carried out. After ``test_mode`` has been high with ``scan_en`` low, they therefore read back as one common word, cut to each register's width, whatever was written before. The output registers of the demodulator streams also load on every edge, from the word last read out of the output buffers. So once a stream has delivered every sample and the ADCs are idle, ``demN_carrier``, ``demN_i`` and ``demN_q`` keep showing the last sample delivered while ``test_mode`` is high. The block keeps neither its configuration nor its datapath state through test mode, and it is reset before functional use.
 
 Clock tree
 ~~~~~~~~~~
