@@ -50,6 +50,8 @@ A CIC word completes an HB1 output when ``cic_phase[1:0]`` equals ``cic_carrier`
 
 The other word of the carrier is written into that carrier's held-word register (``pending``), and the job reads it at edge *A*. Jobs of one carrier are sixteen cycles apart or more, so neither register nor memory word of a carrier is touched by two jobs at once.
 
+HB1 hands every job on to HB2 at edge *A*\ :sub:`2` (see Schedule below), so HB2 jobs are four cycles apart or more too. The carrier, phase and restart bit that come with an HB2 job change only in the cycle of that job and hold until the next one, and the first job of a carrier after a core reset is always a restart.
+
 History layout
 --------------
 
