@@ -7,7 +7,7 @@ LAYOUT_DB ?= build/rxfe/6_final.odb
 LAYOUT_WORK ?= build/layout_checks
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
-.PHONY: route-eco-case help ci signoff vectors model-test bench mutants fourstate check-floorplan scan-shift check-layout layout-cases
+.PHONY: route-eco-case help ci signoff vectors model-test bench mutants mutant-proofs mutant-cases fourstate check-floorplan scan-shift check-layout layout-cases
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -15,6 +15,8 @@ help:
 	@echo "make vectors         regenerate tb/vectors from the reference model"
 	@echo "make bench           signoff lock, design and bench groups"
 	@echo "make mutants         signoff coverage and mutants"
+	@echo "make mutant-proofs   HB2 survivors proved equivalent, and the miter's two failing cases"
+	@echo "make mutant-cases    bench group on patched scratch copies: one survivor caught, one not"
 	@echo "make fourstate       four-state reset simulation in Icarus"
 	@echo "make synth | floorplan | pdn | place | picture   the flow, stage by stage"
 	@echo "make check-floorplan floorplan and scan check on the placed database, and its failing cases"
@@ -38,6 +40,19 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
+
+# Exit 1 of hb2_equiv.sh is a difference found; 2 is undecided and fails here too
+mutant-proofs:
+	for bit in 1 2 4 8 16 32 64; do bash scripts/hb2_equiv.sh hb2_product_job_inverted "MUTANT_MASK=7'd$$bit" || exit 1; done
+	bash scripts/hb2_equiv.sh hb2_output_job_load_inverted FUNCTIONAL_MODE
+	bash scripts/hb2_equiv.sh hb2_fill_on_idle_edges JOB_PROPERTY
+	bash scripts/hb2_equiv.sh hb2_fill_on_idle_edges JOB_EQUAL
+	status=0; bash scripts/hb2_equiv.sh hb2_output_job_load_inverted || status=$$?; test $$status -eq 1
+	status=0; bash scripts/hb2_equiv.sh hb2_coefficient_bit || status=$$?; test $$status -eq 1
+
+mutant-cases:
+	bash scripts/mutant_bench.sh outbuf_read_enable_high
+	status=0; bash scripts/mutant_bench.sh elastic_slot_arrival_low || status=$$?; test $$status -eq 1
 
 fourstate:
 	bash scripts/fourstate.sh

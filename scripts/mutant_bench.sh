@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Runs the sign-off bench group on a scratch copy of the tree with one mutant patch applied.
-# usage: scripts/mutant_bench.sh MUTANT; exits 0 when the bench catches the mutant
+# usage: scripts/mutant_bench.sh MUTANT; exits 0 when the bench catches the mutant, 1 when it does not, 2 on an error
 set -euo pipefail
+trap 'echo "MUTANT CHECK ERROR: $name"; exit 2' ERR
 cd "$(dirname "$0")/.."
 
-name=$1
+name=${1:?mutant name}
 work=build/mutants/bench/$name
 rm -rf "$work"
 mkdir -p "$work"
