@@ -16,7 +16,7 @@ help:
 	@echo "make bench           signoff lock, design and bench groups"
 	@echo "make mutants         signoff coverage and mutants"
 	@echo "make mutant-proofs   HB2 survivors proved equivalent, and the miter's two failing cases"
-	@echo "make mutant-cases    bench group on patched scratch copies: one survivor caught, one not"
+	@echo "make mutant-cases    bench group on patched scratch copies: the read enable caught, the same-edge arrival not"
 	@echo "make fourstate       four-state reset simulation in Icarus"
 	@echo "make synth | floorplan | pdn | place | picture   the flow, stage by stage"
 	@echo "make check-floorplan floorplan and scan check on the placed database, and its failing cases"
@@ -52,6 +52,7 @@ mutant-proofs:
 
 mutant-cases:
 	bash scripts/mutant_bench.sh outbuf_read_enable_high
+	bash scripts/mutant_bench.sh outbuf_read_enable_high_lane1_carrier1
 	status=0; bash scripts/mutant_bench.sh elastic_slot_arrival_low || status=$$?; test $$status -eq 1
 
 fourstate:

@@ -1769,36 +1769,40 @@ module rxfe_tb;
     ring_wait_idle();
     read_back_all();
 
-    // Stream outputs through test mode, after more than a buffer's worth of samples per carrier
-    for (int k = 0; k < 8; k++) output_count[k] = 0;
-    write_register(ADDR_ENABLE, 16'h00ff);
-    adc_mode = ADC_RANDOM;
-    adc_resume_edge = 0;
-    core_wait(6500);
-    adc_mode = ADC_IDLE;
-    core_wait(400);
-    for (int n = 0; n < 2; n++) begin
-      int k = 4 * n + int'(stream_taken[n][33:32]);
-      if (((n != 0) ? dem1_valid : dem0_valid) !== 1'b0) error($sformatf("dem%0d_valid high after the drain", n));
-      if (output_count[k] < 130) error($sformatf("lane %0d carrier %0d gave only %0d outputs", n, k % 4, output_count[k]));
-    end
-    core_sync();
-    while (near_edge($realtime)) #0.013;
-    test_mode = 1'b1;
-    for (int j = 0; j < 8; j++) begin
-      core_sync();
+    // Stream outputs through test mode. One carrier of each lane runs at a time, so that each output buffer in
+    // turn holds the last sample delivered, and each takes more than a buffer's worth of samples first.
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 8; k++) output_count[k] = 0;
+      write_register(ADDR_ENABLE, 16'h0011 << c);
+      adc_mode = ADC_RANDOM;
+      adc_resume_edge = 0;
+      core_wait(6000);
+      adc_mode = ADC_IDLE;
+      core_wait(400);
       for (int n = 0; n < 2; n++) begin
-        logic [33:0] shown = (n != 0) ? {dem1_carrier, dem1_i, dem1_q} : {dem0_carrier, dem0_i, dem0_q};
-        if (shown !== stream_taken[n])
-          error($sformatf("dem%0d shows %h on test-mode edge %0d, the last sample taken was %h", n, shown, j,
-                          stream_taken[n]));
+        if (((n != 0) ? dem1_valid : dem0_valid) !== 1'b0) error($sformatf("dem%0d_valid high after the drain", n));
+        if (output_count[4 * n + c] < 130)
+          error($sformatf("lane %0d carrier %0d gave only %0d outputs", n, c, output_count[4 * n + c]));
       end
+
+      core_sync();
+      while (near_edge($realtime)) #0.013;
+      test_mode = 1'b1;
+      for (int j = 0; j < 8; j++) begin
+        core_sync();
+        for (int n = 0; n < 2; n++) begin
+          logic [33:0] shown = (n != 0) ? {dem1_carrier, dem1_i, dem1_q} : {dem0_carrier, dem0_i, dem0_q};
+          if (shown !== stream_taken[n])
+            error($sformatf("dem%0d shows %h on test-mode edge %0d, the last sample taken was %h", n, shown, j,
+                            stream_taken[n]));
+        end
+      end
+      while (near_edge($realtime)) #0.013;
+      test_mode = 1'b0;
+      $display("test mode with carrier %0d: dem0 holds %h, dem1 holds %h", c, stream_taken[0], stream_taken[1]);
+      pulse_reset(1'b1, 1'b1, 60.0);
+      ring_wait_idle();
     end
-    while (near_edge($realtime)) #0.013;
-    test_mode = 1'b0;
-    $display("test mode: dem0 holds %h, dem1 holds %h", stream_taken[0], stream_taken[1]);
-    pulse_reset(1'b1, 1'b1, 60.0);
-    ring_wait_idle();
   endtask
 
   // Both lanes take the same samples with the same settings, so each carrier must give the same outputs in both,
