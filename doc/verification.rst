@@ -23,7 +23,7 @@ Runs
    * - ``test=epoch_sweep``
      - strobes over every slot phase of both lanes, strobes for one carrier on consecutive edges, and a segment commit meeting an epoch
    * - ``test=ring,test_mode``
-     - ring words back to back, reads of every register, unmapped addresses, other nodes' words, response slots. Then distinct words in the ring registers, ``test_mode`` high for 40 cycles, and every ``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and ``INIT_*`` register reading one common word afterwards. Last, all eight carriers run until each has given more than 128 outputs, the streams drain, and both streams must show their last sample taken on each of 8 edges with ``test_mode`` high (:doc:`specification`, Clocks, resets and modes)
+     - ring words back to back, reads of every register, unmapped addresses, other nodes' words, response slots. Then distinct words in the ring registers, ``test_mode`` high for 40 cycles, and every ``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and ``INIT_*`` register reading one common word afterwards. Last, for each carrier in turn, that carrier alone runs in both lanes until it has given more than 128 outputs, the streams drain, and both streams must show their last sample taken on each of 8 edges with ``test_mode`` high (:doc:`specification`, Clocks, resets and modes)
    * - ``test=resets``
      - each reset alone in mid-traffic, both together, at the minimum length, from a random start, in each cycle of a crossing transfer, and an access in the first cycle after each reset; transit latency through a core reset
    * - ``test=drift``
@@ -63,7 +63,7 @@ Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``
 Surviving mutants
 -----------------
 
-The sign-off mutants check draws 30 mutants from the whole design and 20 from its control logic. Before the cases below were added the bench caught 28 and 17, and five survived. Each survivor gets a directed case where the ports can show it. Where they cannot, we try to prove the mutant equivalent at the ports of its unit, with Yosys (slang front end) and ABC's ``dprove`` on a miter of the unit and a mutated copy. Every proof starts from all registers at zero, leaves every input and the reset free within the unit's input rules, and compares every output in every cycle. A proof that times out, or that ABC leaves undecided, counts as undecided.
+The sign-off mutants check draws 30 mutants from the whole design and 20 from its control logic. Before the cases below were added the bench caught 28 and 17, and five survived. With them, ``signoff run signoff/rxfe.toml --only coverage,mutants -j 3`` catches 29 of 30 and 17 of 20 (96.7% and 85%) in 679 s, and coverage stands at 99.5% of lines (1,159 of 1,165) and 99.5% of branches (577 of 580). The four survivors left are the last four rows of the table, and sign-off's own proof replaced none of them. Each survivor gets a directed case where the ports can show it. Where they cannot, we try to prove the mutant equivalent at the ports of its unit, with Yosys (slang front end) and ABC's ``dprove`` on a miter of the unit and a mutated copy. Every proof starts from all registers at zero, leaves every input and the reset free within the unit's input rules, and compares every output in every cycle. A proof that times out, or that ABC leaves undecided, counts as undecided.
 
 .. list-table::
    :header-rows: 1
@@ -72,24 +72,26 @@ The sign-off mutants check draws 30 mutants from the whole design and 20 from it
    * - Mutant
      - Result
      - What was run
-   * - an output buffer's read enable stuck high (``rxfe_sram_2p_128x64``)
+   * - an output buffer's read enable stuck high at its macro pin (``rxfe_sram_2p_128x64``, drawn in lane 1, carrier 1)
      - shown by ``test=ring,test_mode``
-     - With the read enable stuck high the macro reads on every edge, so its read data follows the buffer's read pointer past the last sample taken, and in test mode the stream's output registers load that word. ``scripts/mutant_bench.sh outbuf_read_enable_high`` runs the bench group on a scratch copy with ``.ren_in(1'b1)`` in the wrapper, so in all ten 128x64 instances. There ``test=ring,test_mode`` fails with 16 errors (``dem0 shows 300a2f7bd on test-mode edge 0, the last sample taken was 3fe86fe1b``) and the other eleven runs pass. Every run passes on the unmutated RTL.
-   * - an HB2 product-job bit inverted at its register (``rxfe_hb2``)
+     - With the read enable stuck high the macro reads on every edge, so its read data follows the buffer's read pointer past the last sample taken, and in test mode the stream's output registers load that word. ``scripts/mutant_bench.sh outbuf_read_enable_high_lane1_carrier1`` runs the bench group on a scratch copy with the pin tied high in that one buffer. There ``test=ring,test_mode`` fails with 8 errors, all in the round of carrier 1 (``dem1 shows 10530035b on test-mode edge 0, the last sample taken was 1fd990368``), and the other eleven runs pass. With the pin tied high in the wrapper, so in all ten 128x64 instances (``outbuf_read_enable_high``), the same run stops at 20 errors. Every run passes on the unmutated RTL.
+   * - an HB2 product-job bit inverted at its register output (``rxfe_hb2``, drawn at bit 6)
      - proved equivalent
-     - ``scripts/hb2_equiv.sh hb2_product_job_inverted MUTANT_MASK=7'dN`` for N = 1, 2, 4, 8, 16, 32 and 64, one run for each of the seven bits, with ``test_mode`` free. In each, a 30 s BMC finds no difference and ``dprove`` then proves the miter in under 3 s.
-   * - the HB2 output-job load condition inverted
+     - ``scripts/hb2_equiv.sh hb2_product_job_inverted MUTANT_MASK=7'dN`` for N = 1, 2, 4, 8, 16, 32 and 64, one run for each of the seven bits, with ``test_mode`` free. The patch inverts the register's output, which its hold path feeds back, as the sign-off mutant does. In each run a 30 s BMC finds no difference and ``dprove`` then proves the miter in under 3 s.
+   * - the HB2 output-job load condition inverted (drawn in lane 1)
      - proved equivalent in functional mode, undecided in test mode
      - ``scripts/hb2_equiv.sh hb2_output_job_load_inverted FUNCTIONAL_MODE`` (``test_mode`` held low) is proved. With ``test_mode`` free the outputs differ from cycle 12, because the HB2 output registers then load on every edge and show another job's carrier, phase and ``hb_first`` while ``hb_valid`` is low. The elastic FIFO reads them only with ``hb_valid``, but no proof or case covers that step at the block's ports.
-   * - the HB2 fill update on idle edges instead of at the job
+   * - the HB2 fill update on idle edges instead of at the job (its condition, ``job_issue``, inverted, drawn in lane 0)
      - proved equivalent
-     - The direct run (``scripts/hb2_equiv.sh hb2_fill_on_idle_edges``) is undecided after 348 s. It is therefore split in two: ``JOB_PROPERTY`` proves in 4 s that the captured job registers of both copies always agree, and ``JOB_EQUAL`` proves that the outputs agree when the mutant takes its captured job from the unmutated copy. The fill count reaches the rest of the unit only through the captured job, so together the two runs prove the mutant equivalent, with ``test_mode`` free.
-   * - the elastic FIFO's same-edge arrival term stuck at 0
+     - The direct run (``scripts/hb2_equiv.sh hb2_fill_on_idle_edges``) is undecided, since ``dprove`` gives up after 293 s. It is therefore split in two: ``JOB_PROPERTY`` proves in 4 s that the captured job registers of both copies always agree, and ``JOB_EQUAL`` proves that the outputs agree when the mutant takes its captured job from the unmutated copy. The fill count reaches the rest of the unit only through the captured job, so together the two runs prove the mutant equivalent, with ``test_mode`` free.
+   * - the elastic FIFO's same-edge arrival term stuck at 0 (``arrival_write`` in ``slot_arrival``, drawn in lane 0)
      - undecided, survives
      - No proof. ``scripts/mutant_bench.sh elastic_slot_arrival_low`` (``slot_arrival`` tied low) passes all twelve runs, as expected. The rule that an HB2 output is in the FIFO by edge *t(s + 8)* + 2 (:doc:`specification`, Lane timing) allows a word on the edge that registers its slot decision, so at the ports of ``rxfe_elastic`` the term is needed. In the block the halfband latency (19 to 22 edges, at most three queued) with four edges between samples leaves one edge spare. An earlier count in ``test=cadence`` found 22,036 lane 0 decisions that saw the word one edge early and none on the same edge. A proof at the block's ports would need the whole lane and was not attempted.
 
-The HB2 proofs take as input rules the job properties that HB1 gives (:doc:`halfband`, Jobs). Jobs are four cycles apart or more, their carrier and restart bit change only in the cycle of a job, and the first job of a carrier after a core reset is a restart. ``tests/cases/mutants/hb2_miter.sv`` holds the miter and these rules. Each mutant is a patch in ``tests/cases/mutants/``, applied to a copy of ``rtl/rxfe_hb2.sv`` under ``build/mutants/``. The rules themselves are not proved in HB1. In both copies the kit clock gates are modelled as register enables (enable or test enable), which is their function on an ideal clock (``tests/cases/mutants/gates_as_enables.py``). As a check of the miter, ``hb2_coefficient_bit`` (the last HB2 coefficient changed by one) differs from cycle 15 under ``bmc3``, and the output-job mutant with ``test_mode`` free differs as given above.
+The HB2 proofs take as input rules the job properties that HB1 gives (:doc:`halfband`, Jobs). Jobs are four cycles apart or more, their carrier and restart bit change only in the cycle of a job, and the first job of a carrier after a core reset is a restart. ``tests/cases/mutants/hb2_miter.sv`` holds the miter and these rules. Each mutant is a patch in ``tests/cases/mutants/``, applied to a copy of ``rtl/rxfe_hb2.sv`` under ``build/mutants/``. In both copies the kit clock gates are modelled as register enables (enable or test enable), which is their function on an ideal clock (``tests/cases/mutants/gates_as_enables.py``). As a check of the miter, ``hb2_coefficient_bit`` (the last HB2 coefficient changed by one) differs from cycle 15 under ``bmc3``, and the output-job mutant with ``test_mode`` free differs as given above.
 
-``make mutant-proofs`` repeats every proof above together with the two runs that must differ, and ``make mutant-cases`` the two bench runs on patched copies. Neither is part of CI.
+Three points stay open. The HB1 job rules that the HB2 proofs assume are stated in :doc:`halfband` but proved nowhere, and the bench does not check them at the ports. The output-job mutant in test mode and the elastic same-edge arrival rest on arguments, not on a proof or a case. The test-mode stream check has run on RTL only, not in gate-level simulation.
+
+``make mutant-proofs`` repeats every proof above together with the two runs that must differ, and ``make mutant-cases`` the three bench runs on patched copies. Neither is part of CI.
 
 The read-enable row replaces an earlier argument that only the macro's pins show that mutant. Test mode shows it at the demodulator ports.

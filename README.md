@@ -31,7 +31,7 @@ Four layout passes have been made. The first went through one full sign-off run,
 | Scan shift | every chain | all 16 chains of the second pass's final netlist | `make scan-shift` on the second pass |
 | Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
 | Coverage, lines and branches | 90% | 99.5% and 99.5% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three of the four survivors proved equivalent at their unit's ports, one of them in functional mode only | sign-off mutants; Verification, Surviving mutants |
 
 ## Status
 
@@ -46,8 +46,8 @@ The design is not signed off. Each open item stands with its figure in `signoff/
 Closed:
 - specification (`doc/`), bit-exact reference model and its vector cases
 - full RTL of every unit at `HB1_TAPS` = 23
-- testbench written from the specification: twelve runs (fourteen tests), bit-exact against the model, passing the bench on RTL and on the final netlist (`bench_carrier_msps` 30.72)
-- coverage (99.5% of lines and branches) and mutants (28 of 30, 17 of 20 in control), both in CI
+- testbench written from the specification: twelve runs (fourteen tests), bit-exact against the model, passing the bench on RTL and on the final netlist (`bench_carrier_msps` 30.72); the per-carrier test-mode stream check in `test=ring,test_mode` came later and has run on RTL only
+- coverage (99.5% of lines and branches) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
 - four-state reset simulation in Icarus, with its failing case
 - constraints for `func` and `shift`, passing `signoff run --early`, and the crossing entries for the two FIFOs and the resets
 - our own floorplan, grid, scan (16 chains), placement, clock tree, global route, detailed route and finishing stages, run twice on the full block to GDS
