@@ -176,10 +176,10 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
    * - :doc:`pass_4`
-     - third synthesis without ring regions, through the global route's setup repair
-     - -292.7 (global route, repair estimate)
-     - -103,563
-     - -72.0
+     - third synthesis without ring regions, through the global-route stage
+     - -373.5 (second global route)
+     - -136,724
+     - -48.8
      - 0 after 13 extra iterations
      -
      -
@@ -197,5 +197,13 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - -21,730
      - -5.0
      -
+     -
+     -
+   * - :doc:`pass_5`
+     - split resampler sums and routability-driven placement, through a global-route probe without repair
+     - -220.0 (first global route)
+     - -105,186
+     - -37.4
+     - 0 after 11 extra iterations
      -
      -

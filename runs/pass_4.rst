@@ -43,4 +43,39 @@ From the tree stage's -139.5 ps, the global-route estimate lost 250 ps, against 
 
 Three things add up on it. The launch register is clocked 85 ps after the capture register (63 ps after pessimism removal), and 58 ps above the specification's 450 ps of insertion. Two weak cells drive long wires: an ``O2A1O1Ixp5`` into 18.0 fF at 375.7 ps of slew costs about 194 ps with its wire, and an ``AOI22x1`` into 14.2 fF about 93 ps, where placement's estimate of the same nets was lower and repair had left them unbuffered. The rest is 33 cells of logic, which at placement alone was -120 ps (:doc:`place_5`). Setup repair later in the stage did not mend this path (-292.7 ps after it). The session's comparison of each endpoint's slack on both estimates stopped on an error in our own script and gave no table. So the first causes to fix are the clock arrival spread of the resampler's registers and repair of slew on weak drivers before global route, both items of the closure's clock-tree and electrical classes.
 
-The stage was stopped in its hold repair, 70 minutes in, because no detailed route of a database this far from timing could lead to a sign-off run in the time left, and the machine's memory was needed for the kit-update ECO's detailed route (:doc:`eco_2`). Not run: the rest of the global-route stage, the detailed route, finishing and a sign-off run.
+Global-route stage to its end
+-----------------------------
+
+The stage was later run again from the same tree database with the same settings, this time to its end (``make grt``, 8 threads, 2 h 22 min)::
+
+    [INFO RSZ-0038] Inserted 689 buffers in 460 nets.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1646 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    global_route_round1 timing: setup WNS -373.5 ps TNS -136724.2 ps (slow), hold WNS -48.8 ps TNS -3562.1 ps (fast)
+    global_route clock tree: core_clk slow, 20290 pins, arrival 404.1 to 568.1 ps, spread 164.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the stage
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+   * - first route
+     - -389.1
+     - -165.9
+     - -54.5
+   * - after setup repair, on the first route
+     - -292.7
+     - -103.6
+     -
+   * - second route, after hold repair and legalization
+     - -373.5
+     - -136.7
+     - -48.8
+
+The second route took 13 extra iterations to clear its overflow (1,353,516 um of wire) and gave back most of what repair had gained. Its wire is 3.4% longer than the first route's, and the two routes were not compared net by net. Hold repair spent 70 minutes and inserted 9 buffers, since nearly every hold endpoint also misses setup. The tree's arrivals spread over 164 ps at the slow corner, with 568 ps of insertion at the latest register. The database went on to the detailed route and a full sign-off run (:doc:`signoff_3`), to measure every class on the third synthesis, while the next pass addresses the timing (:doc:`pass_5`).
+
+The first attempt at the stage was stopped in its hold repair, 70 minutes in, because no detailed route of a database this far from timing could lead to a sign-off run in the time left, and the machine's memory was needed for the kit-update ECO's detailed route (:doc:`eco_2`). Not run: the rest of the global-route stage, the detailed route, finishing and a sign-off run.

@@ -1,0 +1,73 @@
+Pass 5: split resampler sums and routability-driven placement, to a global-route probe
+======================================================================================
+
+:doc:`pass_4` lost 250 ps between the tree stage and global route, most of it on the resampler's delay accumulator. Two causes were read from its databases, and the fifth pass fixes both.
+
+Causes
+------
+
+Global route against the placement estimate. On the fourth pass's tree database, routed globally with the stage's own settings, the worst path read -389.1 ps on the global-route estimate and the same database read -139.7 ps (worst path elsewhere) on the placement estimate. Net by net along the risk path, about two thirds of the 38 wires matched within 30%, but a few carried far more::
+
+    net          global route   placement estimate   pin box
+    _134128_       17.42 fF          2.75 fF          15.8 um
+    net15469       16.33 fF          8.68 fF          50.1 um
+    net3023        13.81 fF          7.83 fF          45.2 um
+
+The guides of ``_134128_``, whose two pins lie 15 um apart at y = 125.4 um, run north on M3 to the core's top edge (y = 170 um), east on M4 and back down on M5, 119 um in all. Both lanes' resampler FIFO macros stand at the centre of the north row (x = 129.2 to 146.0 um, y = 136.1 to 169.7 um), the centre transit fence stands right below them (y = 102.0 to 122.0 um), and the macros block M1 to M4. The net's pins lie in the 14 um strip between the two, where the horizontal tracks run out.
+
+Logic depth. The risk path was 24 logic cells and 7 repair buffers, most of them the carry of the 34-bit delay sum.
+
+Fixes
+-----
+
+- RTL: the low 16 bits of the delay sum and the low 32 bits of the rate update are added on the slot edge for each carrier, ahead of the slot mux, and the update edge keeps an 18-bit and a 16-bit adder with carry-in (the specification, RTL freeze). The bench group passes (16 of 16 items) on the changed RTL. Synthesis of the first change gave 140,879 logic cells (139,822 before) and 21,400 flip-flops.
+- Global placement is routability driven (``-routability_driven``). Its weighted congestion went from 1.93 to 1.35 in two rounds, short of the placer's target.
+
+Results of the first change and the placement
+---------------------------------------------
+
+Built with ``make`` through the tree stage (6 threads up to placement, 8 for the tree), then routed globally in a session of its own with the global-route stage's settings and no repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pass 4 setup (ps)
+     - Pass 4 TNS (ns)
+     - Pass 5 setup (ps)
+     - Pass 5 TNS (ns)
+   * - placement
+     - -130.6
+     - -97.4
+     - -31.3
+     - -8.7
+   * - tree, before its repair
+     - -191.8
+     - -204.9
+     - -111.2
+     - -71.3
+   * - tree, repaired (hold)
+     - -139.5 (-18.7)
+     - -15.2
+     - -92.3 (-27.5)
+     - -2.7
+   * - first global route (hold)
+     - -389.1 (-54.5)
+     - -165.9
+     - -220.0 (-37.4)
+     - -105.2
+   * - risk path, first global route
+     - -389.1
+     -
+     - -86.8 (``lane1 read_position[9]``)
+     -
+
+The first global route converged with no overflow after 11 extra iterations, with 1,402,093 um of wire (7% more than the fourth pass's, from the spreading). The worst endpoints there are lane 0's rate update (``rate[39]``, -220.0 ps, which the second RTL change splits as well), the new low delay sums on the slot edge (-177.9 ps), HB2 and HB1 product rows (-185.4 and -175.7 ps) and the register block's mixer read (-171.4 ps).
+
+What the worst paths still show:
+
+- Synthesis builds the sums as ripple carries. The slot-edge path to ``delay_low_sum[16]`` is 14 majority cells in a row (``MAJx2``, ``MAJIxp5``) for a 16-bit sum, and the netlist holds 12,653 majority cells. ABC maps to its 909 ps target without wires, so it has no reason to build a faster carry. The next synthesis gives ABC a 640 ps target.
+- Launch clocks come late. On the five worst paths the launch register is clocked 50 to 78 ps after the capture register (for example 462.8 against 385.1 ps).
+- Weak cells drive long wires before repair: a ``NOR5xp2`` into 14.1 fF at 699.5 ps of slew on the mixer read, an ``XNOR2xp5`` into 18.7 fF on the rate update. The global-route stage's electrical repair comes after this probe.
+
+Not run on this pass: the global-route stage with its repair, the detailed route and sign-off.
