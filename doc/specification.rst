@@ -157,7 +157,7 @@ With a delay rate r = R/2\ :sup:`48`, the mean step is 1 + r, so outputs leave a
 
 An HB2 output that would overwrite a sample still needed (w ≥ ip + 32) is dropped and sets ``FIFO_OVERFLOW``. This only happens with rates far outside the LEO range, and which samples are lost near that point depends on timing, so it is not reproduced by the model.
 
-The delay accumulator, its carry and the read pointer close in one cycle. The low 16 bits of μ + R[47:16] and the low 32 bits of R + Q, each with its carry, are added on edge *t(s)* + 1 for each carrier (and for a load's R and Q) ahead of the slot mux. The update edge then holds an 18-bit adder with carry-in for μ and the carry, a 16-bit one for R, a three-way pointer select and the context mux, and the FIFO macro is placed beside it.
+The delay accumulator, its carry and the read pointer close in one cycle. The low 16 bits of μ + R[47:16] and their carry are added on edge *t(s)* + 1 for each carrier (with R and with a load's R) ahead of the slot mux, so the update edge holds one 18-bit adder with carry-in, a three-way pointer select and the context mux, and the FIFO macro is placed beside it.
 
 Output
 ------
@@ -343,7 +343,7 @@ The RTL (``rtl/``, ``macros/`` and ``design.json``) is frozen at commit 9e3725b,
 
 After the freeze the initial-value read in the register block was split into two registered halves of 36 words each, which adds one core cycle to a read, because the routed block missed setup by 135.9 ps at ``control.regs.init_read[3]`` (Sign-off 1, Worst paths).
 
-The resampler's delay sum and its rate update were then split into a low part added on the slot edge and a high part added on the update edge, with the same result on every edge, because the fourth layout pass missed setup by 389.1 ps at global route on ``lane1.resampler.farrow.read_position[10]`` through 24 logic cells of the 34-bit adder (Pass 4, Global route).
+The resampler's delay sum was then split into a low half added on the slot edge and a high half added on the update edge, with the same result on every edge, because the fourth layout pass missed setup by 389.1 ps at global route on ``lane1.resampler.farrow.read_position[10]`` through 24 logic cells of the 34-bit adder (Pass 4, Global route).
 
 Kit update
 ----------

@@ -109,12 +109,12 @@ module rxfe_farrow (
 
   // Slot context
   // A load landing on t(s) + 1 already counts for the update on t(s) + 2, so it is taken here. The
-  // low 32 bits of R + Q, the low 16 bits of the delay sum and the pointer steps are formed here as
-  // well, which leaves 16-bit adders with carry-in and a select for the update edge. The low sums
+  // low 16 bits of R + Q, the low 16 bits of the delay sum and the pointer steps are formed here as
+  // well, which leaves one 16-bit adder with carry-in and a select for the update edge. The low sums
   // are added per carrier ahead of the slot mux because the slot carrier arrives late through the
   // fanout of that mux.
-  logic [3:0][32:0] rate_low_context;
-  logic [32:0]      rate_low_load;
+  logic [3:0][16:0] rate_low_context;
+  logic [16:0]      rate_low_load;
   logic [3:0][16:0] delay_low_context;
   logic [3:0][16:0] delay_low_load;
   logic [1:0]       update_carrier;
@@ -122,20 +122,20 @@ module rxfe_farrow (
   logic [5:0]       position_stage;
   logic [5:0]       position_plus1;
   logic [5:0]       position_plus2;
-  logic [47:32]     rate_stage;
-  logic             ramp_sign;
-  logic [32:0]      rate_low_sum;
+  logic [47:16]     rate_stage;
+  logic [31:16]     ramp_stage;
+  logic [16:0]      rate_low_sum;
   logic [16:0]      delay_low_sum;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      rate_low_context[c] = {1'b0, rate[c][31:0]} + {1'b0, ramp[c]};
+      rate_low_context[c] = {1'b0, rate[c][15:0]} + {1'b0, ramp[c][15:0]};
       delay_low_context[c] = {1'b0, fraction[c][15:0]} + {1'b0, rate[c][31:16]};
       delay_low_load[c] = {1'b0, fraction[c][15:0]} + {1'b0, load_rate[31:16]};
     end
   end
 
-  assign rate_low_load = {1'b0, load_rate[31:0]} + {1'b0, load_rate_ramp};
+  assign rate_low_load = {1'b0, load_rate[15:0]} + {1'b0, load_rate_ramp[15:0]};
 
   always_ff @(posedge clk) begin
     update_carrier <= slot_carrier;
@@ -143,8 +143,8 @@ module rxfe_farrow (
     position_stage <= position[slot_carrier];
     position_plus1 <= position[slot_carrier] + 6'd1;
     position_plus2 <= position[slot_carrier] + 6'd2;
-    rate_stage <= slot_load ? load_rate[47:32] : rate[slot_carrier][47:32];
-    ramp_sign <= slot_load ? load_rate_ramp[31] : ramp[slot_carrier][31];
+    rate_stage <= slot_load ? load_rate[47:16] : rate[slot_carrier][47:16];
+    ramp_stage <= slot_load ? load_rate_ramp[31:16] : ramp[slot_carrier][31:16];
     rate_low_sum <= slot_load ? rate_low_load : rate_low_context[slot_carrier];
     delay_low_sum <= slot_load ? delay_low_load[slot_carrier] : delay_low_context[slot_carrier];
   end
@@ -158,8 +158,8 @@ module rxfe_farrow (
 
   assign delay_sum[33:16] = {2'b01, fraction_stage} + {{2{rate_stage[47]}}, rate_stage[47:32]} + 18'(delay_low_sum[16]);
   assign delay_sum[15:0] = delay_low_sum[15:0];
-  assign rate_next[47:32] = rate_stage + {16{ramp_sign}} + 16'(rate_low_sum[32]);
-  assign rate_next[31:0] = rate_low_sum[31:0];
+  assign rate_next[47:16] = rate_stage + {{16{ramp_stage[31]}}, ramp_stage} + 32'(rate_low_sum[16]);
+  assign rate_next[15:0] = rate_low_sum[15:0];
 
   always_comb begin
     case (delay_sum[33:32])
