@@ -64,10 +64,8 @@ workload = "test=workload"
 [[crossing]]
 scheme = "synchroniser"
 from = ["control.answer_fifo.read_gray", "control.answer_fifo.write_gray",
-        "control.request_fifo.read_gray", "control.request_fifo.write_gray",
-        "control.answer_fifo.read_binary[3]", "control.answer_fifo.write_binary[3]",
-        "control.request_fifo.read_binary[5]", "control.request_fifo.write_binary[5]"]
-reason = "Gray-coded FIFO pointers into two-stage synchronizers. Synthesis keeps the Gray and the binary top bit as two registers, and the binary one is listed as well because a netlist synthesized without the flop-keeping hook merges the two under its name"
+        "control.request_fifo.read_gray", "control.request_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
