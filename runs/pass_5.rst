@@ -20,7 +20,7 @@ Logic depth. The risk path was 24 logic cells and 7 repair buffers, most of them
 Fixes
 -----
 
-- RTL: the low 16 bits of the delay sum and the low 32 bits of the rate update are added on the slot edge for each carrier, ahead of the slot mux, and the update edge keeps an 18-bit and a 16-bit adder with carry-in (the specification, RTL freeze). The bench group passes (16 of 16 items) on the changed RTL. Synthesis of the first change gave 140,879 logic cells (139,822 before) and 21,400 flip-flops.
+- RTL: the low 16 bits of the delay sum are added on the slot edge for each carrier, ahead of the slot mux, and the update edge keeps an 18-bit adder with carry-in (the specification, RTL freeze). The bench group passes (16 of 16 items) on the changed RTL. Synthesis gave 140,879 logic cells (139,822 before) and 21,400 flip-flops.
 - Global placement is routability driven (``-routability_driven``). Its weighted congestion went from 1.93 to 1.35 in two rounds, short of the placer's target.
 
 Results of the first change and the placement
@@ -62,12 +62,23 @@ Built with ``make`` through the tree stage (6 threads up to placement, 8 for the
      - -86.8 (``lane1 read_position[9]``)
      -
 
-The first global route converged with no overflow after 11 extra iterations, with 1,402,093 um of wire (7% more than the fourth pass's, from the spreading). The worst endpoints there are lane 0's rate update (``rate[39]``, -220.0 ps, which the second RTL change splits as well), the new low delay sums on the slot edge (-177.9 ps), HB2 and HB1 product rows (-185.4 and -175.7 ps) and the register block's mixer read (-171.4 ps).
+The first global route converged with no overflow after 11 extra iterations, with 1,402,093 um of wire (7% more than the fourth pass's, from the spreading). The worst endpoints there are lane 0's rate update (``rate[39]``, -220.0 ps), the new low delay sums on the slot edge (-177.9 ps), HB2 and HB1 product rows (-185.4 and -175.7 ps) and the register block's mixer read (-171.4 ps).
 
 What the worst paths still show:
 
-- Synthesis builds the sums as ripple carries. The slot-edge path to ``delay_low_sum[16]`` is 14 majority cells in a row (``MAJx2``, ``MAJIxp5``) for a 16-bit sum, and the netlist holds 12,653 majority cells. ABC maps to its 909 ps target without wires, so it has no reason to build a faster carry. The next synthesis gives ABC a 640 ps target.
+- Synthesis builds the sums as ripple carries. The slot-edge path to ``delay_low_sum[16]`` is 14 majority cells in a row (``MAJx2``, ``MAJIxp5``) for a 16-bit sum, and the netlist holds 12,653 majority cells. ABC maps to its 909 ps target without wires, so it has no reason to build a faster carry.
 - Launch clocks come late. On the five worst paths the launch register is clocked 50 to 78 ps after the capture register (for example 462.8 against 385.1 ps).
 - Weak cells drive long wires before repair: a ``NOR5xp2`` into 14.1 fF at 699.5 ps of slew on the mixer read, an ``XNOR2xp5`` into 18.7 fF on the rate update. The global-route stage's electrical repair comes after this probe.
+
+A second trial
+--------------
+
+A second RTL change moved the low 32 bits of the rate update to the slot edge as well, and synthesis was given a 640 ps ABC target (``ABC_CLOCK_PERIOD_IN_PS``) to make it build faster carries. ABC kept its ripple carries (12,882 majority cells, 140,570 logic cells), and placement read worse::
+
+    place timing: setup WNS -105.5 ps TNS -18081.4 ps (slow), hold WNS -14.1 ps TNS -1955.8 ps (fast)
+
+The worst endpoint was the new 33-bit slot-edge sum (``lane1.resampler.farrow.rate_low_sum[32]``, 26 cells deep), then the Farrow's ``d3_early`` terms and HB1 product rows. Both changes were taken back and the flow keeps the first change only. The two were built together, so which of them cost the 74 ps was not separated.
+
+Also in the flow for the next pass, and not yet run past global placement: ``test_mode`` is released for the global-route stage's electrical repair (the scan-enable slew of :doc:`signoff_2`), and both ends of every scan chain are ungated flops (the port-register skew of :doc:`signoff_2`).
 
 Not run on this pass: the global-route stage with its repair, the detailed route and sign-off.
