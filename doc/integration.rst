@@ -3,7 +3,7 @@ Integration notes
 
 ``rxfe`` is hardened flat in the ASAP7 kit and handed to the chip as a hard macro with its own clock trees, power grid and scan chains. The top places it, connects its 999 signal pins and its M9 supply straps, balances its two clocks and times its ports with the Liberty model. The behaviour at the ports is given in :doc:`interface` and the design in :doc:`specification`.
 
-Measured figures come from the first full sign-off pass, Sign-off 1 (``runs/signoff_1.rst``, commit bc1fef3), and from the views that ``make views`` wrote from the same database. A second layout pass with a denser grid has not been signed off yet, and its figures will replace these.
+Measured figures come from the first full sign-off pass, Sign-off 1 (``runs/signoff_1.rst``, commit bc1fef3), and from the views that ``make views`` wrote from the same database. The fourth pass, with a denser grid and the synthesis that keeps every flip-flop, went through a full sign-off run (Sign-off 3, ``runs/signoff_3.rst``) and ``make views`` built its views, but the tables below have not yet been read again from them. Its static drop is 1.97% on VDD and 1.84% on VSS, and its routed tree reads 518.3 ps of insertion at the slow corner.
 
 Outline
 -------

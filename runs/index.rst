@@ -207,3 +207,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 11 extra iterations
      -
      -
+   * - :doc:`signoff_3`
+     - fourth pass to detailed route and a full sign-off run: FAIL (routing, and the crossing entry since fixed), open slack, clocks and electrical; IR and rtl pass
+     - -384.2 (extracted)
+     - -145,600
+     - -41.8
+     - 0 after 13 extra iterations
+     - 0 (router); 2 M1 spacing at sign-off
+     - 22,956 cells

@@ -76,6 +76,6 @@ The stage was later run again from the same tree database with the same settings
      - -136.7
      - -48.8
 
-The second route took 13 extra iterations to clear its overflow (1,353,516 um of wire) and gave back most of what repair had gained. Its wire is 3.4% longer than the first route's, and the two routes were not compared net by net. Hold repair spent 70 minutes and inserted 9 buffers, since nearly every hold endpoint also misses setup. The tree's arrivals spread over 164 ps at the slow corner, with 568 ps of insertion at the latest register. The database went on to the detailed route and a full sign-off run (:doc:`signoff_3`), to measure every class on the third synthesis, while the next pass addresses the timing (:doc:`pass_5`).
+The second route took 13 extra iterations to clear its overflow (1,353,516 um of wire) and gave back most of what repair had gained. Its wire is 3.4% longer than the first route's, and the two routes were not compared net by net. Hold repair spent 70 minutes and inserted 9 buffers (RSZ-0064), and why it stopped there was not read. The tree's arrivals spread over 164 ps at the slow corner, with 568 ps of insertion at the latest register. The database went on to the detailed route and a full sign-off run (:doc:`signoff_3`), to measure every class on the third synthesis, while the next pass addresses the timing (:doc:`pass_5`).
 
 The first attempt at the stage was stopped in its hold repair, 70 minutes in, because no detailed route of a database this far from timing could lead to a sign-off run in the time left, and the machine's memory was needed for the kit-update ECO's detailed route (:doc:`eco_2`). Not run: the rest of the global-route stage, the detailed route, finishing and a sign-off run.

@@ -67,7 +67,7 @@ The first global route converged with no overflow after 11 extra iterations, wit
 What the worst paths still show:
 
 - Synthesis builds the sums as ripple carries. The slot-edge path to ``delay_low_sum[16]`` is 14 majority cells in a row (``MAJx2``, ``MAJIxp5``) for a 16-bit sum, and the netlist holds 12,653 majority cells. ABC maps to its 909 ps target without wires, so it has no reason to build a faster carry.
-- Launch clocks come late. On the five worst paths the launch register is clocked 50 to 78 ps after the capture register (for example 462.8 against 385.1 ps).
+- Launch clocks come late. On the five worst paths the launch register is clocked 50 to 78 ps after the capture register (for example 462.8 against 385.1 ps). The mean arrivals of gated and ungated registers, unit by unit on the same route, agree within 6 ps in the register block (438.0 and 438.6 ps) and the halfbands, and differ by up to 30 ps in the output stages (lane 0: 428.2 gated, 457.9 ps ungated) and 21 ps in lane 0's mixer, so most of the spread lies between leaves of one kind.
 - Weak cells drive long wires before repair: a ``NOR5xp2`` into 14.1 fF at 699.5 ps of slew on the mixer read, an ``XNOR2xp5`` into 18.7 fF on the rate update. The global-route stage's electrical repair comes after this probe.
 
 A second trial

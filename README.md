@@ -6,64 +6,66 @@ Newark-RXFE is the receive front end of a handset modem for satellite-direct (NT
 
 ## Targets and results
 
-Four layout passes have been made. The first went through one full sign-off run, which did not pass (`runs/signoff_1.rst`, commit bc1fef3). The second (`runs/pass_2.rst`, flow of commit f0cccb8) is the best routed database, measured with the flow's own reports and our own checks, not with a sign-off run. The third (`runs/pass_3.rst`, commit 090a851) starts from the new synthesis that keeps every flip-flop and stopped at global route, where regions that held the mixer context registers near their ADC pins left overflow. The fourth (`runs/pass_4.rst`, commit e76b90c) places the same synthesis without those regions; its global route converged without overflow, but setup read -292.7 ps after the stage's repair and the pass was stopped there. The last column names the run of each figure.
+The figures come from the fourth layout pass, the first on the synthesis that keeps every flip-flop, taken to GDS and through one full sign-off run (`runs/signoff_3.rst`, flow of commit e76b90c, checkout of commit 60d4455, recorded in `runs/signoff.csv`). That run was not a `make signoff` from a clean checkout, and the kit-update ECO level was not run. Where the second pass's database (an older synthesis) measured better, its figure is given as well (`runs/signoff_2.rst`, a run of the physical groups alone). The last column names the run of each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: rtl, ir, slack, clocks and electrical open on the first pass; the rtl group alone passes on the new synthesis (tree-stage netlist of the fourth pass) | `runs/signoff_1.rst`, `runs/rtl_2.rst` |
-| Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | sign-off bench |
-| Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 139,822 (every flip-flop kept; 138,205 before) | `runs/pass_3.rst`, synthesis |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing (2 M1 spacing markers) and crossings (an entry since corrected) failed; slack, clocks and electrical open | `runs/signoff_3.rst` |
+| Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | `runs/signoff_3.rst`, bench |
+| Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 139,820 | `runs/signoff_3.rst`, size |
 | First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
-| Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -163.8 ps, TNS -27.2 ns, led by `adc0_valid` into lane 0's mixer ring registers (first pass: -135.9 ps) | `runs/pass_2.rst`, final timing |
-| Hold WNS, fast corner | met | -7.0 ps in `func`, +3.1 ps in `shift` | `runs/pass_2.rst`, final timing |
-| Risk path: delay accumulator to input pointer | met | -17.7 ps (`fraction_stage` to `read_position`); -389.1 ps on the fourth pass's global-route estimate (`rate_stage` to `read_position`) | `runs/pass_2.rst`, final timing; `runs/pass_4.rst` |
-| Risk path: epoch load through the schedule macro | met | +530.6 ps (schedule macro to its capture register) | `runs/pass_2.rst`, final timing |
-| Setup, shift mode (10 ns) | met | +759.5 ps | `runs/pass_2.rst`, final timing |
-| Detailed route | no violations | 0 violations, 0 antenna nets, 1,075,132 um of wire | `runs/pass_2.rst` |
-| DRC and LVS | pass | pass on the first pass; not run on the second | `runs/signoff_1.rst` |
-| Static IR drop, VDD and VSS | at most 3% per rail | 5.58% and 5.33% at 246.8 mW on the first pass's grid; the second pass's grid read 1.97% on VDD re-gridded, and has not been measured routed | `runs/signoff_1.rst` |
-| Clock port skew, clock slew | sign-off bars | 51.7 ps against 45.5 ps (3 registers); 128.5 ps against 60 ps at the typical corner (18 pins) on the first pass; second pass not signed off | `runs/signoff_1.rst` |
-| Slew and capacitance | Liberty and SDC limits | 597 pins over in slew and 23 in capacitance on the first pass; 96 pins over in slew on the second pass (up to 640.7 ps against 320 ps), none in capacitance | `runs/pass_2.rst`, final timing |
-| SLVT share | at most 35% of cells | 22.7% of 178,146 cells | layout check, second pass |
-| Clock insertion delay, slow corner | at most 450 ps | 463.4 ps (over); 421.4 ps at the third pass's tree stage | layout check, second pass routed; `runs/pass_3.rst` |
-| Clock skew over registers and macros | at most 60 ps slow, 40 ps fast | 140.3 ps slow, 94.4 ps fast (over); the third pass's tree stage on placement estimates: registers 65.1 and 38.9 ps, with the macros 140.1 and 81.0 ps | layout check, second pass routed; `runs/pass_3.rst` |
-| Transit stages | three stages in their fences | in their fences, 128.53 and 126.76 um apart | layout check, second pass |
-| Scan shift | every chain | all 16 chains of the second pass's final netlist | `make scan-shift` on the second pass |
+| Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -384.2 ps, TNS -145.6 ns, 2,435 endpoints (second pass: -137.6 ps) | `runs/signoff_3.rst`, `runs/signoff_2.rst` |
+| Hold WNS, fast corner | met | -41.8 ps, 165 endpoints (second pass: -5.0 ps) | `runs/signoff_3.rst`, `runs/signoff_2.rst` |
+| Risk path: delay accumulator to input pointer | met | -384.2 ps at sign-off, the worst path (`rate_stage[16]` to `read_position[11]`); the next pass's split delay sum read -86.8 ps at its first global route | `runs/signoff_3.rst`, `runs/pass_5.rst` |
+| Risk path: epoch load through the schedule macro | met | +495.5 ps (schedule macro to its capture register) | `runs/signoff_3.rst`, final timing |
+| Setup, shift mode (10 ns) | met | +777.8 ps | `runs/signoff_3.rst`, final timing |
+| Detailed route | no violations | 0 violations and 0 antenna nets from the router; 2 M1 spacing markers at sign-off | `runs/signoff_3.rst` |
+| DRC and LVS | pass | pass | `runs/signoff_3.rst` |
+| Static IR drop, VDD and VSS | at most 3% per rail | 1.97% and 1.84% at 250.7 mW | `runs/signoff_3.rst` |
+| Clock port skew, clock slew | sign-off bars | 61.0 ps against 45.5 ps at 59 port registers; 126.9 ps against 60 ps at the typical corner at 59 pins | `runs/signoff_3.rst` |
+| Slew and capacitance | Liberty and SDC limits | 20 pins over in slew at the slow corner (up to 452 ps against 320 ps); none in capacitance | `runs/signoff_3.rst` |
+| SLVT share | at most 35% of cells | 22.8% of 181,201 cells | `make check-layout`, fourth pass |
+| Clock insertion delay, slow corner | at most 450 ps | 518.3 ps (over) | `make check-layout`, fourth pass |
+| Clock skew over registers and macros | at most 60 ps slow, 40 ps fast | 162.1 ps slow, 123.4 ps fast (over) | `make check-layout`, fourth pass |
+| Transit stages | three stages in their fences | in their fences, 128.62 and 126.80 um apart | `make check-layout`, fourth pass |
+| Scan shift | every chain | all 16 chains of the fourth pass's final netlist | `make scan-shift`, fourth pass |
 | Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
-| Coverage, lines and branches | 90% | 99.5% and 99.5% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three of the four survivors proved equivalent at their unit's ports, one of them in functional mode only | sign-off mutants; Verification, Surviving mutants |
+| Coverage, lines and branches | 90% | 99.5% and 99.5% | `runs/signoff_3.rst`, coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three of the four survivors proved equivalent at their unit's ports, one of them in functional mode only | `runs/signoff_3.rst`; Verification, Surviving mutants |
 
 ## Status
 
-The layout figures in the table come from the second pass: commit f0cccb8's flow, built with `make` through the detailed route and finished with `make final FINAL_SOURCE=6_route`, on the synthesized netlist of commit 9e3725b (`runs/pass_2.rst`). The sign-off figures come from the first pass (commit bc1fef3, `runs/signoff_1.rst`). The third pass (`runs/pass_3.rst`) ran commit 090a851's flow from a new synthesis through the clock tree, and its global route was stopped after 37 extra iterations that had not cleared the overflow. The fourth pass (`runs/pass_4.rst`) ran commit e76b90c's flow, without the ring regions, from the same synthesis: global route converged clean, and the pass was stopped in that stage's repair at -292.7 ps, too far from timing to be worth a detailed route. The `rtl` group alone passes on its tree-stage netlist (`runs/rtl_2.rst`). The kit-update ECO was run again on the second pass's database with a smaller rip-up and a detailed route of its own, which was stopped after two iterations (`runs/eco_2.rst`).
-
-`.ci/run` on a clean clone of commit 009cece, with an empty HOME, ended `ci: 10 passed, 0 failed` in 24.4 minutes with a detailed route running beside it (18.4 minutes alone, on commit aeafa08). Later commits change only records and documents.
-
-RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). One change was made after it, with its reason in the specification.
-
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
+
+The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. A second trial that also split the rate update and gave ABC a 640 ps target placed worse (-105.5 ps) and was taken back. The flow also now releases `test_mode` for the global-route stage's electrical repair and ends every scan chain on ungated flops. Neither has run past global placement.
+
+`.ci/run` on a clean clone of commit 5cbe185 (the last commit that changes code), with an empty HOME, ended `ci: 10 passed, 0 failed` in CI_MINUTES minutes, with other runs beside it. Later commits change only records, documents and `signoff/pending`.
+
+RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). Two changes were made after it, each with its reason in the specification. The second (the split delay sum) is in the RTL at the head of `main` and not in the fourth pass's database.
 
 Closed:
 - specification (`doc/`), bit-exact reference model and its vector cases
 - full RTL of every unit at `HB1_TAPS` = 23
-- testbench written from the specification: twelve runs (fourteen tests), bit-exact against the model, passing the bench on RTL and on the final netlist (`bench_carrier_msps` 30.72); the per-carrier test-mode stream check in `test=ring,test_mode` came later and has run on RTL only
+- testbench written from the specification: twelve runs (fourteen tests), bit-exact against the model, passing on RTL and in gate-level simulation of the synthesized and final netlists (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check included
 - coverage (99.5% of lines and branches) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
 - four-state reset simulation in Icarus, with its failing case
-- constraints for `func` and `shift`, passing `signoff run --early`, and the crossing entries for the two FIFOs and the resets
-- our own floorplan, grid, scan (16 chains), placement, clock tree, global route, detailed route and finishing stages, run twice on the full block to GDS
-- hand-off views (`make views`) of the first pass: LEF, Liberty for the slow, typical and fast corners each in its own session, netlist, SPEF, SDC and pin order, and integration notes (`doc/integration.rst`)
-- sign-off groups that passed on the first pass: structure, placement, macros, grid, routing, DRC, LVS, gate-level simulation, equivalence, crossings, power, corners and parasitics
+- constraints for `func` and `shift`, passing `signoff run --early` and the sdc, constrained and exceptions groups, and the crossing entries for the two FIFOs and the resets (the synchronizer entry corrected after the fourth pass's run, which it failed; the group passes alone on that database)
+- comparison with the RTL: every register, macro input and output proved on the fourth pass's final netlist
+- static IR drop: 1.97% and 1.84% on the grid with M5, M7, M8 and M9 at half pitch
+- our own floorplan, grid, scan (16 chains), placement, clock tree, global route, detailed route and finishing stages, run on the full block to GDS three times
+- hand-off views (`make views`) of the fourth pass's database: LEF, Liberty for the slow, typical and fast corners each in its own session, netlist, SPEF, SDC and pin order, and integration notes (`doc/integration.rst`)
+- sign-off groups that pass on the fourth pass: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, rtl, structure, placement, macros, grid, DRC, LVS, power, IR, parasitics, corners, SDC, constrained, exceptions and goals
 - kit-update scripts: the banned cells (101 masters) and the raised extraction rules and layer RC, derived from the installed kit at build time, each failing on its bad inputs in CI
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
 
 Open:
-- Placement and routing of the new synthesis. Regions that hold each lane's mixer context registers beside its ADC pins took placement from TNS -97.4 ns to -7.5 ns, and with the carriers' shared initial registers in a region north of the schedule macros to -53.9 ps and -10.0 ns, but global route then overflowed (1,400 and 3,113) on the horizontal layers over the schedule column, which M6 alone crosses (`runs/place_4.rst`, `runs/place_5.rst`). Without regions (the flow since commit e76b90c) global route converges clean, but the fourth pass read -389.1 ps at global route against -139.5 ps after the tree, and -292.7 ps after the stage's repair. On the worst path (the resampler's delay accumulator into its input pointer, a named risk) the launch register is clocked 85 ps after the capture register, and two weak cells (an `O2A1O1Ixp5` into 18.0 fF at 375.7 ps of slew, an `AOI22x1` into 14.2 fF) cost about 290 ps with their wires (`runs/pass_4.rst`).
-- Setup and hold. On the best routed database (second pass) setup is -163.8 ps and hold -7.0 ps in `func`. The third pass's tree stage read -193.3 ps after hold repair moved lane 0's HB2 product rows, which global route repairs again. Repair at global route without the incremental router (GRT-0229) read about 90 ps better than the route that followed. The timing ECO on extracted wires (`make route-eco`) has not been run on the full block. It and the kit-update ECO now share one detailed route that retries on DRT-1231.
-- IR drop, clocks and electrical: the second pass carries the denser grid, a tie cell for each constant load, the buffered test enable and repair to 200 ps of slew and 80% of each pin's capacitance limit. None of it has been through a sign-off run.
-- Clock tree: clock gates now move within the gate tree, which brought the tree stage's register spread to 65.1 ps (slow) and 38.9 ps (fast) with 421.4 ps of insertion on the third pass, against 60 and 40 ps. A history macro hung beside a clock-gate buffer came 111.7 ps early there, and the stage now hangs macros beside register leaves only (16.6 ps at most in a trial). The routed tree of the second pass read 140.3 ps, so the routed spread decides (`runs/cts_3.rst`, `runs/pass_3.rst`).
-- Comparison with the RTL: the cause was merged flip-flops (`runs/rtl_1.rst`). The synthesis that keeps every flip-flop passes the `rtl` group with every register and macro input proved, run alone on the fourth pass's tree-stage netlist (`runs/rtl_2.rst`); no final netlist of it has been through a full sign-off run.
-- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the second pass's final database the stage replaced all 1,732 AOI/OAI instances with a three-input group and all 31,008 SLVT instances below x1, and repair on the raised wires reached -81.2 ps of setup on its own estimate, with hold met (`runs/eco_1.rst`). With only the changed nets' wires taken off (17,761 nets) its incremental global route now ends within minutes; its detailed route, now a stage of its own that retries on DRT-1231 (which it met once, and passed), had 88,826 violations after its first iteration and 38,892 after its second, and was stopped, so no ECO database, figure or view exists yet (`runs/eco_2.rst`).
-- Mutants that survive: an output buffer's idle read enable, which only the macro's own pins show. A checker bound into the output buffer macros caught it, but sign-off's design check fails a bench that reaches inside the design, so it is not in the bench. Four more change nothing at the ports (an HB2 product-job bit read an even number of edges after it loads, an HB2 output-job load condition off its only used stage, the HB2 fill update moved to idle edges that settle to the same value, and the elastic FIFO's same-edge arrival term, which the halfband latency never exercises). Each has its reason in `doc/verification.rst`.
+- Setup and hold: -384.2 ps and -41.8 ps on the fourth pass. Its global-route stage gained 96 ps by repair on the first route and gave most of it back on the second route, and hold repair inserted 9 buffers in 70 minutes, for a reason not yet read (`runs/pass_4.rst`). The fifth pass is the next step (see above). The timing ECO on extracted wires (`make route-eco`) has not been run on the full block.
+- Clock tree: insertion 518.3 ps and skew 162.1 ps (slow) and 123.4 ps (fast) at the fourth pass's routed tree, against 450, 60 and 40 ps. On the fifth pass's worst paths the launch register was clocked 50 to 78 ps after the capture register. On that pass's first global route, the mean arrivals of gated and ungated registers agree within 6 ps in the register block and the halfbands and differ by up to 30 ps in the mixers and output stages, so most of the spread lies between leaves (`runs/pass_5.rst`). Port registers read 61.0 ps from the mean, and 59 clock pins of the register block's words read up to 126.9 ps of slew at the typical corner.
+- Electrical: 20 pins over the slew limit at the slow corner, up to 452 ps.
+- Routing: two M1 spacing markers that the detailed router did not report.
+- Detailed routing peaks at 47 GB resident with 9 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard, and takes 1 h 45 min to 2 h 15 min.
+- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the second pass's final database the stage replaced all 1,732 AOI/OAI instances with a three-input group and all 31,008 SLVT instances below x1, and repair on the raised wires reached -81.2 ps of setup on its own estimate, with hold met (`runs/eco_1.rst`). Its detailed route, a stage of its own that retries on DRT-1231, had 38,892 violations after its second iteration and was stopped, so no ECO database, figure or view exists yet (`runs/eco_2.rst`). It has not been run on the fourth pass's database.
+- Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
 - The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
 
 ## Tools
