@@ -39,7 +39,7 @@ The design is not signed off. Each open item stands with its figure in `signoff/
 
 The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. A second trial that also split the rate update and gave ABC a 640 ps target placed worse (-105.5 ps) and was taken back. The flow also now releases `test_mode` for the global-route stage's electrical repair and ends every scan chain on ungated flops. Neither has run past global placement.
 
-`.ci/run` on a clean clone of commit 5cbe185 (the last commit that changes code), with an empty HOME, ended `ci: 10 passed, 0 failed` in CI_MINUTES minutes, with other runs beside it. Later commits change only records, documents and `signoff/pending`.
+`.ci/run` on a clean clone of commit 5cbe185 (the last commit that changes code), with an empty HOME, ended `ci: 10 passed, 0 failed` in 18.7 minutes. Later commits change only records, documents and `signoff/pending`.
 
 RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). Two changes were made after it, each with its reason in the specification. The second (the split delay sum) is in the RTL at the head of `main` and not in the fourth pass's database.
 
