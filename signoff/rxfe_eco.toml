@@ -3,11 +3,16 @@ name = "rxfe-eco"
 design = "design.json"
 patience = 6
 
+# The closed database and its ECO; -D points them at another pass's folders
+[vars]
+closed_dir = "rxfe"
+eco_dir = "rxfe_eco"
+
 # The ECO changes cells only, so the synthesized netlist stays the reference
 [files]
-synth = "build/rxfe/1_synth.v"
-odb = "build/rxfe_eco/6_final.odb"
-gds = "build/rxfe_eco/6_final.gds"
+synth = "build/$closed_dir/1_synth.v"
+odb = "build/$eco_dir/6_final.odb"
+gds = "build/$eco_dir/6_final.gds"
 
 # Corners on the kit update's raised wire capacitance
 [[corner]]
@@ -33,7 +38,7 @@ rcx = "build/eco/rcx_patterns_raised.rules"
 # logic keep does not allow. Equivalence with the synthesized netlist proves
 # the function instead.
 [frozen]
-start = "build/rxfe/6_final.odb"
+start = "build/$closed_dir/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the kit-update ECO may change only standard cells off the clock tree, and the top level is built around the closed block's outline, pins and clock tree"
 
@@ -91,10 +96,8 @@ workload = "test=workload"
 [[crossing]]
 scheme = "synchroniser"
 from = ["control.answer_fifo.read_gray", "control.answer_fifo.write_gray",
-        "control.request_fifo.read_gray", "control.request_fifo.write_gray",
-        "control.answer_fifo.read_binary[3]", "control.answer_fifo.write_binary[3]",
-        "control.request_fifo.read_binary[5]", "control.request_fifo.write_binary[5]"]
-reason = "Gray-coded FIFO pointers into two-stage synchronizers; the top bit of a Gray count equals the top bit of its binary count, so synthesis keeps one register for both"
+        "control.request_fifo.read_gray", "control.request_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
