@@ -535,21 +535,33 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route, $ripped of them ripped up here"
 
-# Neighbours of changed cells keep their wires. Taking off the wires of every
-# net within a micron of a changed cell (68,602 nets beside 17,761 changed ones
-# on the second pass) left an incremental global route that had not ended after
-# an hour and three quarters. A pin that loses its access is met in the
-# detailed route instead, which takes off the wires of that cell's nets and
-# runs again (flow/route_retry.tcl).
+# Only changed nets lose their wires ahead of the global route. Taking off the
+# wires of every net within a micron of a changed cell (68,602 nets beside
+# 17,761 changed ones on the second pass) left an incremental global route
+# that had not ended after an hour and three quarters.
 
 # Global route
 run_step "global route" { global_route -end_incremental }
+
+# Every other signal wire comes off as well, so that the detailed route
+# starts from the guides of every net. Routing the changed nets among the old
+# wires started from 87,505 violations on the fourth pass, stopped twice with
+# DRT-1231 on pins of unchanged cells, and rose from 42,608 to 70,852
+# violations in its third iteration (runs/eco_3.rst). This comes after the
+# global route, which would otherwise route those nets again as well.
+set kept_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr kept_wires
+}
+puts "eco: wires taken off $kept_wires more nets for a full detailed route"
 write_db $eco_build/6_eco_global_route.odb
 
 # Summary
 proc write_summary {file} {
   global counts_before counts_after swapped decomposed added_cells resized repair_added
-  global rerouted ripped timing_closed timing_raised timing_repaired
+  global rerouted ripped kept_wires timing_closed timing_raised timing_repaired
   set out [open $file w]
   foreach {stage counts} [list before $counts_before after $counts_after] {
     foreach class {aoi_oai_three_input slvt_below_x1 other} {
@@ -566,6 +578,7 @@ proc write_summary {file} {
   puts $out "registers_set_back $::restored"
   puts $out "nets_rerouted $rerouted"
   puts $out "nets_ripped_up $ripped"
+  puts $out "nets_ripped_up_after_global_route $kept_wires"
   foreach {stage timing} [list closed $timing_closed raised $timing_raised repaired $timing_repaired] {
     dict for {key value} $timing {
       puts $out [format "%s_%s %.1f" $stage $key $value]

@@ -215,3 +215,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 13 extra iterations
      - 0 (router); 2 M1 spacing at sign-off
      - 22,956 cells
+   * - :doc:`eco_3`
+     - kit-update ECO on the fourth pass's database: every banned instance replaced, repair on the raised wires, incremental global route; detailed route stopped in its third iteration, not converging
+     - -501.1 (repair estimate, raised wires)
+     - -180,387
+     - +5.4
+     -
+     - 70,852 when stopped
+     - 183,496 cells
