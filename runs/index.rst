@@ -223,3 +223,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      - 70,852 when stopped
      - 183,496 cells
+   * - :doc:`cts_4`
+     - where the fourth pass's routed skew comes from; four forms of the tree stage, each to its first global route
+     - -193.8 to -342.4 (first global route)
+     - -71,101 to -180,120
+     - -47.4 to -105.0
+     - 0
+     -
+     -

@@ -37,7 +37,11 @@ The figures come from the fourth layout pass, the first on the synthesis that ke
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
-The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. A second trial that also split the rate update and gave ABC a 640 ps target placed worse (-105.5 ps) and was taken back. The flow also now releases `test_mode` for the global-route stage's electrical repair and ends every scan chain on ungated flops. Neither has run past global placement.
+The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. The tree that followed was a trial (A in `runs/cts_4.rst`) and was stopped at its first global route.
+
+The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). Four forms of the tree stage were judged at their first global route, and none was better than the current one in every figure, so the stage is unchanged. Cloning each clock gate for every 40 um group of its registers took the worst clock-pin slew on global-route parasitics from 181.4 to 99.6 ps and left the bulk of the spread where it was, but its enables then led setup, so it is the next step and not yet in the flow.
+
+The kit-update ECO ran on the fourth pass's database for the first time (`runs/eco_3.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1) and repaired on the raised wires to -501.1 ps with hold met, but its detailed route among the old wires did not converge and was stopped. The incremental global route had taken the wires off about 63,000 unchanged nets. The ECO stage now takes every signal wire off after its global route, so that its detailed route is a full one. That has not been run.
 
 `.ci/run` on a clean clone of commit 5cbe185 (the last commit that changes code), with an empty HOME, ended `ci: 10 passed, 0 failed` in 18.7 minutes. Later commits change only records, documents and `signoff/pending`.
 
@@ -53,18 +57,18 @@ Closed:
 - comparison with the RTL: every register, macro input and output proved on the fourth pass's final netlist
 - static IR drop: 1.97% and 1.84% on the grid with M5, M7, M8 and M9 at half pitch
 - our own floorplan, grid, scan (16 chains), placement, clock tree, global route, detailed route and finishing stages, run on the full block to GDS three times
-- hand-off views (`make views`) of the fourth pass's database: LEF, Liberty for the slow, typical and fast corners each in its own session, netlist, SPEF, SDC and pin order, and integration notes (`doc/integration.rst`)
+- hand-off views (`make views`) of the fourth pass's database: LEF, Liberty for the slow, typical and fast corners each in its own session, netlist, SPEF, SDC and pin order, and integration notes (`doc/integration.rst`) whose figures are read from those views and the fourth pass's sign-off run
 - sign-off groups that pass on the fourth pass: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, rtl, structure, placement, macros, grid, DRC, LVS, power, IR, parasitics, corners, SDC, constrained, exceptions and goals
 - kit-update scripts: the banned cells (101 masters) and the raised extraction rules and layer RC, derived from the installed kit at build time, each failing on its bad inputs in CI
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
 
 Open:
 - Setup and hold: -384.2 ps and -41.8 ps on the fourth pass. Its global-route stage gained 96 ps by repair on the first route and gave most of it back on the second route, and hold repair inserted 9 buffers in 70 minutes, for a reason not yet read (`runs/pass_4.rst`). The fifth pass is the next step (see above). The timing ECO on extracted wires (`make route-eco`) has not been run on the full block.
-- Clock tree: insertion 518.3 ps and skew 162.1 ps (slow) and 123.4 ps (fast) at the fourth pass's routed tree, against 450, 60 and 40 ps. On the fifth pass's worst paths the launch register was clocked 50 to 78 ps after the capture register. On that pass's first global route, the mean arrivals of gated and ungated registers agree within 6 ps in the register block and the halfbands and differ by up to 30 ps in the mixers and output stages, so most of the spread lies between leaves (`runs/pass_5.rst`). Port registers read 61.0 ps from the mean, and 59 clock pins of the register block's words read up to 126.9 ps of slew at the typical corner.
+- Clock tree: insertion 518.3 ps and skew 162.1 ps (slow) and 123.4 ps (fast) at the fourth pass's routed tree, against 450, 60 and 40 ps. Where the spread comes from, and three forms of the tree stage judged at global route, are in `runs/cts_4.rst`. Port registers read 61.0 ps from the mean, and 59 clock pins of the register block's words read up to 126.9 ps of slew at the typical corner.
 - Electrical: 20 pins over the slew limit at the slow corner, up to 452 ps.
 - Routing: two M1 spacing markers that the detailed router did not report.
 - Detailed routing peaks at 47 GB resident with 9 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard, and takes 1 h 45 min to 2 h 15 min.
-- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the second pass's final database the stage replaced all 1,732 AOI/OAI instances with a three-input group and all 31,008 SLVT instances below x1, and repair on the raised wires reached -81.2 ps of setup on its own estimate, with hold met (`runs/eco_1.rst`). Its detailed route, a stage of its own that retries on DRT-1231, had 38,892 violations after its second iteration and was stopped, so no ECO database, figure or view exists yet (`runs/eco_2.rst`). It has not been run on the fourth pass's database.
+- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the fourth pass's database the stage replaced every banned instance and reached -501.1 ps of setup on the raised wires with hold met. Its detailed route among the old wires was stopped in its third iteration at 70,852 violations (`runs/eco_3.rst`), so no ECO database, figure or view exists yet. The stage now routes every net again from the guides, which has not been run.
 - Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
 - The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
 
