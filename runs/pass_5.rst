@@ -82,3 +82,13 @@ The worst endpoint was the new 33-bit slot-edge sum (``lane1.resampler.farrow.ra
 Also in the flow for the next pass, and not yet run past global placement: ``test_mode`` is released for the global-route stage's electrical repair (the scan-enable slew of :doc:`signoff_2`), and both ends of every scan chain are ungated flops (the port-register skew of :doc:`signoff_2`).
 
 Not run on this pass: the global-route stage with its repair, the detailed route and sign-off.
+
+The placement built again
+-------------------------
+
+The fifth pass was built again from synthesis with the flow of commit 04e8122, whose scan stitching ends every chain on ungated flops. Synthesis, placement and its timing came out as before::
+
+    repair_design timing: setup WNS -908.2 ps TNS -951673.0 ps (slow), hold WNS -14.1 ps TNS -1832.0 ps (fast)
+    place timing: setup WNS -31.3 ps TNS -8595.1 ps (slow), hold WNS -14.1 ps TNS -1871.5 ps (fast)
+
+The tree stage on it was a trial of changed settings (trial A of :doc:`cts_4`). It read -293.2 ps at its first global route, and the global-route stage was stopped there, so the release of ``test_mode`` for that stage's repair has still not run.
