@@ -86,7 +86,7 @@ Not run on this pass: the global-route stage with its repair, the detailed route
 The placement built again
 -------------------------
 
-The fifth pass was built again from synthesis with the flow of commit 04e8122, whose scan stitching ends every chain on ungated flops. Synthesis, placement and its timing came out as before::
+The fifth pass was built again from synthesis with the flow of commit 04e8122, whose scan stitching ends every chain on ungated flops. Placement timing came out within 0.3 ns of total slack of the first build (-8,728.6 ps then)::
 
     repair_design timing: setup WNS -908.2 ps TNS -951673.0 ps (slow), hold WNS -14.1 ps TNS -1832.0 ps (fast)
     place timing: setup WNS -31.3 ps TNS -8595.1 ps (slow), hold WNS -14.1 ps TNS -1871.5 ps (fast)
