@@ -43,7 +43,7 @@ The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps 
 
 The kit-update ECO ran on the fourth pass's database for the first time (`runs/eco_3.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1) and repaired on the raised wires to -501.1 ps with hold met, but its detailed route among the old wires did not converge and was stopped. The incremental global route had taken the wires off about 63,000 unchanged nets. The ECO stage now takes every signal wire off after its global route, so that its detailed route is a full one. That has not been run.
 
-`.ci/run` on a clean clone of commit 5cbe185 (the last commit that changes code), with an empty HOME, ended `ci: 10 passed, 0 failed` in 18.7 minutes. Later commits change only records, documents and `signoff/pending`.
+`.ci/run` on a clean clone of commit 938e8d5 (the last commit that changes code, here the ECO stage), with an empty HOME, ended `ci: 10 passed, 0 failed` in 12.8 minutes. Later commits change only records, documents and `signoff/pending`.
 
 RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). Two changes were made after it, each with its reason in the specification. The second (the split delay sum) is in the RTL at the head of `main` and not in the fourth pass's database.
 
