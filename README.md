@@ -41,7 +41,7 @@ The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed dat
 
 The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). Four forms of the tree stage were judged at their first global route, and none was better than the current one in every figure, so the stage is unchanged. Cloning each clock gate for every 40 um group of its registers took the worst clock-pin slew on global-route parasitics from 181.4 to 99.6 ps and left the bulk of the spread where it was, but its enables then led setup, so it is the next step and not yet in the flow.
 
-The kit-update ECO ran on the fourth pass's database for the first time (`runs/eco_3.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1) and repaired on the raised wires to -501.1 ps with hold met, but its detailed route among the old wires did not converge and was stopped. The incremental global route had taken the wires off about 63,000 unchanged nets. The ECO stage now takes every signal wire off after its global route, so that its detailed route is a full one. That has not been run.
+The kit-update ECO ran on the fourth pass's database for the first time (`runs/eco_3.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1) and repaired on the raised wires to -501.1 ps with hold met, but its detailed route among the old wires did not converge and was stopped. About 63,000 unchanged nets had lost their wires by the end of its incremental global route. The ECO stage now takes every signal wire off after its global route, so that its detailed route is a full one. That has not been run.
 
 `.ci/run` on a clean clone of commit 938e8d5 (the last commit that changes code, here the ECO stage), with an empty HOME, ended `ci: 10 passed, 0 failed` in 12.8 minutes. Later commits change only records, documents and `signoff/pending`.
 
