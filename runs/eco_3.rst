@@ -69,7 +69,7 @@ The wires of the 13,089 changed nets that had any were taken off, and the whole 
     [ERROR DRT-1231] Pin lane0.resampler.farrow.word_late\[21\]$_DFF_P_/SI does not have access point
         Completing 60% with 70852 violations.
 
-The first attempt stopped with DRT-1231 at 90% of its first iteration (38 minutes), on the scan enable of a register that the ECO had not touched. The retry took the wires off that cell's four nets and started again. Its first iteration ended with 87,505 violations and its second with 42,968, and in its third the count rose to 70,852 at 60%, with a second DRT-1231 on another untouched register. The run was stopped there (3 h 25 min after the detailed route began, part of it with 16 GB in swap while a clock tree trial ran beside it), since it was not converging and could not end in the session. The block's own full detailed route had 47,832 and 8,736 violations after the same two iterations (:doc:`signoff_3`).
+The first attempt stopped with DRT-1231 at 90% of its first iteration (38 minutes), on the scan enable of a register that the ECO had not touched. The retry took the wires off that cell's four nets and started again. Its first iteration ended with 87,505 violations and its second with 42,968, and in its third the count rose to 70,852 at 60%, with a second DRT-1231 on another untouched register. The run was stopped there (3 h 25 min after the detailed route began, part of it with 16 GB in swap while a clock tree trial ran beside it), since it was not converging. The block's own full detailed route had 47,832 and 8,736 violations after the same two iterations (:doc:`signoff_3`).
 
 We then counted the wires in the saved global-route database. It holds wires on 102,028 signal nets. The closed database had wires on 180,891 of its 181,243 signal nets, and the stage had taken off or left unwired 15,384 changed nets, so about 63,000 nets lost their wires between the rip-up and the database that the global route wrote. We infer that the incremental global route takes the wires off every net that it routes again, which it does well beyond the changed nets. The detailed route therefore started on a block with a third of its nets unrouted among old wires, which explains its violation count.
 
