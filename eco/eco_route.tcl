@@ -19,10 +19,7 @@ if {![info exists eco_build]} {
 
 set drc_report $eco_build/eco_drc.rpt
 file delete $drc_report
-route_with_retry $drc_report $eco_build/eco_drt
-set channel [open $drc_report]
-set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-close $channel
+set violations [route_with_retry $drc_report $eco_build/eco_drt]
 if {![design_is_routed -verbose]} {
   write_db $eco_build/6_eco_open.odb
   fail "ECO route left nets open, see 6_eco_open.odb"

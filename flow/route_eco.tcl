@@ -270,8 +270,7 @@ if {$routed_again} {
   # route stage, so the router is left to judge.
   run_step "global route" { global_route -end_incremental }
 
-  route_with_retry $drc_report $build/route_eco_drt
-  set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+  set violations [route_with_retry $drc_report $build/route_eco_drt]
   if {![design_is_routed -verbose]} {
     write_db $build/6_2_route_eco_open.odb
     fail "ECO route left nets open, see 6_2_route_eco_open.odb"

@@ -1,4 +1,5 @@
 # Detailed route of an ECO, with retries on pins that lost their access
+# It returns the number of violations left.
 
 # The router can stop with DRT-1231 on a pin whose net was not touched but
 # whose neighbour's wires now block it. The wires of every net on that cell
@@ -33,7 +34,21 @@ proc route_with_retry {drc_report log_prefix} {
     }
     puts "detailed route: DRT-1231 on [expr {[llength $blocked] / 2}] pins, wires taken off $freed nets, attempt [expr {$attempt + 1}]"
   }
-  if {![file exists $drc_report]} {
-    fail "detailed route wrote no $drc_report"
+
+  # Violation count
+  # The router writes no report when it ends clean, so the count then comes
+  # from the last iteration's line in its log.
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
+    close $channel
+    return $violations
   }
+  set channel [open $route_log]
+  set counts [regexp -all -inline {Number of violations = (\d+)\.} [read $channel]]
+  close $channel
+  if {![llength $counts]} {
+    fail "detailed route wrote no $drc_report and its log $route_log gives no violation count"
+  }
+  return [lindex $counts end]
 }
