@@ -6,6 +6,7 @@ read_constraints
 set_layer_parasitics
 set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* TAPCELL* FILLER* DECAP*}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Macro clock pins
 # The tree builder would put the macros on a tree of their own, clocked well
@@ -23,9 +24,99 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
+# Half perimeter in um of the pins of the given iterms
+proc pin_span {iterms} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return 0.0 }
+  return [expr {(max(0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# Clock gate clones
+# A gate whose registers lie far apart gets a clone for each group of them, so
+# that no gated leaf spans more than about 40 um. On the fifth pass's first
+# global route the register block's word gates drove eight registers over up
+# to 80 um, with 406 ps of clock slew and the latest arrivals of the block.
+proc split_by_span {iterms limit} {
+  if {[llength $iterms] < 4 || [pin_span $iterms] <= $limit} { return [list $iterms] }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_span [lrange $sorted $half end] $limit]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] != [llength [$gclk getITerms]] - 1} continue
+  set groups [split_by_span $sinks 40]
+  if {[llength $groups] < 2} continue
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block $master gate_clone_$clones]
+    foreach pin {CLK ENA SE} {
+      set pin_net [[$gate findITerm $pin] getNet]
+      if {$pin_net ne "NULL"} { [$clone findITerm $pin] connect $pin_net }
+    }
+    set net [odb::dbNet_create $block gate_clone_net_$clones]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  puts "cts: [$gate getName] split into [llength $groups] gates over [format %.0f [pin_span $sinks]] um"
+}
+puts "cts: $clones clock gate clones"
+detailed_placement
+
+# Clone enables
+# A gate's enable now reaches every clone, up to 110 um apart. Unbuffered,
+# one such net had 1.2 ns of slew at global route.
+set_repair_limits
+estimate_parasitics -placement
+repair_electrical
+detailed_placement
+global_connect
+
 # Register tree
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+# The gates are clustered within 40 um. The builder's own clusters reached
+# 168 um, and their nets were the longest of the gate tree when routed.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Macros on the leaves
@@ -77,7 +168,6 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-set dbu [$block getDbUnitsPerMicron]
 array unset macro_loads
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
@@ -250,10 +340,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # late against the mean register. Each gate whose registers are more than
 # 8 ps off is moved to the net of the gate tree, within 25 um of it, whose
 # arrival makes up the difference, in two rounds. A move must promise at
-# least 5 ps, and no net takes more than three extra gates. Gate tree
-# buffers left without loads are removed. Register tree nets are not used,
-# because three gates with their wire on an upper net of the register tree
-# slowed every register below it.
+# least 5 ps, and no net takes more than three extra gates, nor any gate once
+# it has five loads or spans 50 um. Gate tree buffers left without loads are
+# removed. Register tree nets are not used, because three gates with their
+# wire on an upper net of the register tree slowed every register below it.
 proc slow_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -366,6 +456,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }
       }
       if {$distance > 25} continue
+      if {$net ne $current && ([llength [$net getITerms]] > 5 || [pin_span [concat [$net getITerms] [list $clk]]] > 50)} continue
       # About 0.15 ps a micron of new wire, and a little against long wires
       set error [expr {abs($net_arrival + 0.15 * $distance - $target)}]
       if {$net ne $current && $error > abs($late) - 5} continue

@@ -71,7 +71,7 @@ Trial A is worse at global route in every figure. Its latest registers and worst
 Trials B, C and D: smaller clusters and gate clones, judged against the same placement
 --------------------------------------------------------------------------------------
 
-Trials B, C and D start from the fifth-pass probe's placement (``runs/pass_5.rst``), so that they compare directly with its tree. Each runs the tree stage of commit 04e8122 with its repair, at 4 threads, and a first global route with the global-route stage's layers and adjustments, without repair. Both hold the gate clusters to 40 um (``-macro_clustering_size 4 -macro_clustering_max_diameter 40``) and refuse a gate move onto a net that would have more than five loads or span over 50 um. Trial B also holds register clusters to 12 sinks within 30 um (``-sink_clustering_size 12 -sink_clustering_max_diameter 30``), and trial C leaves their clustering to the tree builder. Trial D is trial C with a clone of a clock gate for each group of its registers that lies within 40 um, split in halves along the longer side until each group fits, before the tree is built. The clone takes the gate's clock, enable and test enable nets and stands at its group's centre. This made 317 clones, most of them in the register block, whose word gates drove 16 registers over 52 to 113 um.
+Trials B, C and D start from the fifth-pass probe's placement (``runs/pass_5.rst``), so that they compare directly with its tree. Each runs the tree stage of commit 04e8122 with its repair, at 4 threads, and a first global route with the global-route stage's layers and adjustments, without repair. Unlike that stage, trials B, C and D build the tree without ``-balance_levels``. Both hold the gate clusters to 40 um (``-macro_clustering_size 4 -macro_clustering_max_diameter 40``) and refuse a gate move onto a net that would have more than five loads or span over 50 um. Trial B also holds register clusters to 12 sinks within 30 um (``-sink_clustering_size 12 -sink_clustering_max_diameter 30``), and trial C leaves their clustering to the tree builder. Trial D is trial C with a clone of a clock gate for each group of its registers that lies within 40 um, split in halves along the longer side until each group fits, before the tree is built. The clone takes the gate's clock, enable and test enable nets and stands at its group's centre. This made 317 clones, most of them in the register block, whose word gates drove 16 registers over 52 to 113 um.
 
 .. list-table::
    :header-rows: 1

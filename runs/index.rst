@@ -231,3 +231,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0
      -
      -
+   * - :doc:`cts_5`
+     - trial D's outliers traced; gate clones with their enables repaired (trial E), to its first global route, taken into the tree stage
+     - -183.1 (first global route)
+     - -65,165
+     - -57.0
+     - 0 after 10 extra iterations
+     -
+     -
