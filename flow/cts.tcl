@@ -45,8 +45,10 @@ proc pin_span {iterms} {
 # that no gated leaf spans more than about 40 um. On the fifth pass's first
 # global route the register block's word gates drove eight registers over up
 # to 80 um, with 406 ps of clock slew and the latest arrivals of the block.
+# Small groups are split too, since a clone at the centre of three registers
+# far apart stood 39 um from two of them, which came 100 ps late.
 proc split_by_span {iterms limit} {
-  if {[llength $iterms] < 4 || [pin_span $iterms] <= $limit} { return [list $iterms] }
+  if {[llength $iterms] < 2 || [pin_span $iterms] <= $limit} { return [list $iterms] }
   set points {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y

@@ -1,7 +1,7 @@
 Clock tree 5: gate clones with buffered enables
 ===============================================
 
-Trial D of :doc:`cts_4` cloned each clock gate for every 40 um group of its registers. It took the worst register clock-pin slew on global-route parasitics from 181.4 to 99.6 ps, but setup at its first global route was led by the clones' enables. This record reads that trial's late and early registers and judges trial E, which buffers the enables, against the same placement and the same probe.
+Trial D of :doc:`cts_4` cloned each clock gate for every 40 um group of its registers. It took the worst register clock-pin slew on global-route parasitics from 181.4 to 99.6 ps, but setup at its first global route was led by the clones' enables. This record reads that trial's late and early registers and judges trials E and F, which buffer the enables and then split small groups too, against the same placement and the same probe.
 
 Trial D's outliers
 ------------------
@@ -81,9 +81,52 @@ The global route had no overflow after 10 extra iterations. The enables no longe
 
 The bulk of the arrivals moved about 20 ps earlier than in trial D, and the outliers are the same registers on the same clones: the two registers of ``gate_clone_31`` at 541.3 and 555.0 ps, and the small early branches from 342.1 ps. The two late registers set the spread of 212.9 ps. Without them it would be 90.4 ps (342.1 to 432.5 ps), against 52.5 ps between the 1st and 99th percentiles. Why legalization left ``gate_clone_31`` 39 um from its registers has not been traced.
 
+Trial F
+-------
+
+The clones are made by ``split_by_span``, which halved a gate's registers along the longer side until each group spanned 40 um at most, but left any group of fewer than four registers whole. ``gate_clone_31`` drove three registers of ``control.regs.gen_carrier[1].gen_word[1]``, one of them far west of the other two, so the clone stood at their centre (x = 117.7 um) while the tree builder put the root buffer of its small tree beside the two at x = 156.5 um. Trial F is trial E with every group of two or more split by the same rule. It made 333 clones against 317, and the enable repair inserted 334 buffers in 134 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Probe's tree
+     - Trial E
+     - Trial F
+   * - tree stage, repaired: setup / hold (ps)
+     - -92.3 / -27.5
+     - -110.6 / -29.0
+     - -118.2 / -29.0
+   * - first global route: setup (ps), TNS (ns)
+     - -220.0, -105.2
+     - -183.1, -65.2
+     - -217.2, -50.8
+   * - first global route: hold (ps)
+     - -37.4
+     - -57.0
+     - -38.6
+   * - risk path into ``read_position``, first global route (ps)
+     - -86.8
+     - -73.5
+     - -71.2
+   * - arrival spread on global-route parasitics, slow / fast (ps)
+     - 108.9 / 88.2
+     - 212.9 / 114.5
+     - 96.4 / 66.0
+   * - 1st to 99th percentile, slow (ps)
+     - 50.6
+     - 52.5
+     - 47.6
+   * - worst register clock-pin slew, slow (ps); pins over 80 ps
+     - 181.4; 120
+     - 98.1; 5
+     - 75.5; 0
+
+The late registers are gone, and trial F's tree is the best of every trial in every clock figure, at the slow and the fast corner. Its worst setup path is another resampler sum (``lane1.resampler.farrow.rate[141]``, -217.2 ps), 34 ps worse than trial E's, while its total negative slack is the smallest of all. On one placement the worst path at a first global route moves with each route's detours by more than that (:doc:`cts_4`), so the clock figures, the total and the risk path decide here.
+
 Decision
 --------
 
-Trial E is better than the probe's tree in setup, total negative slack, the risk path and clock slew, and worse in hold (by 19.6 ps, which the global-route stage repairs) and in the spread, which the two registers of ``gate_clone_31`` set. ``flow/cts.tcl`` now takes trial E's form: clones for every 40 um group of a gate's registers, electrical repair of their enables, gate clusters of 40 um, the guard on gate moves, and no ``-balance_levels``. The outliers are the next step, since the layout check's skew bar is read over every register.
+``flow/cts.tcl`` now takes trial F's form: a clone for every 40 um group of a gate's registers, electrical repair of the clones' enables, gate clusters of 40 um, the guard on gate moves, and no ``-balance_levels``. Against the stage's previous tree on the same placement it read the spread at global route 12.5 ps narrower (96.4 against 108.9 ps), the worst clock-pin slew 105.9 ps lower, the total negative slack 54.4 ns smaller and the risk path 15.6 ps better, with setup and hold within 3 ps. The spread is still over the specification's 60 ps, and which registers set it in trial F has not been read.
 
-Not run: the tree stage in this form inside the flow, the global-route stage's repair on it, a detailed route and any extracted figure.
+Not run: the tree stage in trial F's form inside the flow, the global-route stage's repair on it, a detailed route and any extracted figure.

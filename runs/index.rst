@@ -232,10 +232,10 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
    * - :doc:`cts_5`
-     - trial D's outliers traced; gate clones with their enables repaired (trial E), to its first global route, taken into the tree stage
-     - -183.1 (first global route)
-     - -65,165
-     - -57.0
+     - trial D's outliers traced; gate clones with their enables repaired (E), and small groups split too (F), each to its first global route; F taken into the tree stage
+     - -183.1 (E), -217.2 (F) (first global route)
+     - -65,165 (E), -50,804 (F)
+     - -57.0 (E), -38.6 (F)
      - 0 after 10 extra iterations
      -
      -
