@@ -8,9 +8,10 @@ proc route_with_retry {drc_report log_prefix} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     set route_log ${log_prefix}_$attempt.log
-    if {![catch {tee -file $route_log {
-      detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 32 -verbose 1
-    }} message]} break
+    # tee runs its command without substituting variables, so it gets a list
+    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 \
+                   -droute_end_iter 32 -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} break
     set channel [open $route_log]
     set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
@@ -35,20 +36,11 @@ proc route_with_retry {drc_report log_prefix} {
     puts "detailed route: DRT-1231 on [expr {[llength $blocked] / 2}] pins, wires taken off $freed nets, attempt [expr {$attempt + 1}]"
   }
 
-  # Violation count
-  # The router writes no report when it ends clean, so the count then comes
-  # from the last iteration's line in its log.
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-    close $channel
-    return $violations
+  if {![file exists $drc_report]} {
+    fail "detailed route wrote no $drc_report"
   }
-  set channel [open $route_log]
-  set counts [regexp -all -inline {Number of violations = (\d+)\.} [read $channel]]
+  set channel [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
   close $channel
-  if {![llength $counts]} {
-    fail "detailed route wrote no $drc_report and its log $route_log gives no violation count"
-  }
-  return [lindex $counts end]
+  return $violations
 }
