@@ -395,7 +395,7 @@ The first pass alone was over the whole budget and left the top nothing. The fou
 Kit-update ECO
 --------------
 
-After first closure a kit release bans two classes of cells and raises wire capacitance. The banned cells are SLVT cells below x1 and AOI or OAI cells with a three-input group, 101 masters on the installed kit. Wire capacitance rises by 10% on M1 to M3 and by 6% on M4 to M7. The ECO (``eco/``) applies both to the closed database. It swaps each banned cell for its threshold-voltage twin in place or splits it into smaller cells, repairs timing on the raised parasitics, and routes again only the changed nets and their neighbours. The specification keeps 45 ps of setup slack at the slow corner for it (:doc:`specification`, Clock tree, and Kit update).
+After first closure a kit release bans two classes of cells and raises wire capacitance. The banned cells are SLVT cells below x1 and AOI or OAI cells with a three-input group, 101 masters on the installed kit. Wire capacitance rises by 10% on M1 to M3 and by 6% on M4 to M7. The ECO (``eco/``) applies both to the closed database. It swaps each banned cell for its threshold-voltage twin in place or splits it into smaller cells, repairs timing on the raised parasitics, routes the changed nets globally, and then routes every signal net again in detail from its global route. The specification keeps 45 ps of setup slack at the slow corner for it (:doc:`specification`, Clock tree, and Kit update).
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,7 @@ After first closure a kit release bans two classes of cells and raises wire capa
 
 The ECO's views replace the closed block's views one for one. The LEF, the pin order and the outline are the same, so the top's floorplan, pins and routes stand. The netlist, the Liberty and the SPEF change. The raised capacitance slows the clock wires as well as the logic, so the top times again with the new models and balances to their clock-tree paths.
 
-The ECO's scripts, its check and its sign-off configuration are written, but the stage has not yet been run to its end. No ECO database, figure or view exists yet. Once the stage has run, ``make eco-views`` writes its views.
+The ECO has been run to its end once, on the fourth pass's database, which is not closed (ECO 4, ``runs/eco_4.rst``). Its detailed route ended with no violation and no antenna net, our ECO check found no banned instance and every macro and transit stage register in place, and ``make eco-views`` wrote its views. Against the fourth pass, our layout check read the insertion delay at the slow corner 7.7 ps later (526.0 against 518.3 ps) and the skew 1.1 ps wider (163.2 against 162.1 ps), so the top's balance moves little. Setup on the raised wires read -505.1 ps at the slow corner, so these views show the ECO's effect and are not a closed hand-off.
 
 Building and checking the views
 -------------------------------

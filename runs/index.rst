@@ -239,3 +239,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 10 extra iterations
      -
      -
+   * - :doc:`eco_4`
+     - kit-update ECO on the fourth pass's database, routed from the guides of every net, finished, checked, with views and a full sign-off run: FAIL (slack, clocks, routing, rtl), 25 groups pass
+     - -505.1 (extracted, raised)
+     - -240,200
+     - -16.6
+     - 0
+     - 0 (router); 4 M1 spacing at sign-off
+     - 23,167 cells

@@ -6,42 +6,44 @@ Newark-RXFE is the receive front end of a handset modem for satellite-direct (NT
 
 ## Targets and results
 
-The figures come from the fourth layout pass, the first on the synthesis that keeps every flip-flop, taken to GDS and through one full sign-off run (`runs/signoff_3.rst`, flow of commit e76b90c, checkout of commit 60d4455, recorded in `runs/signoff.csv`). That run was not a `make signoff` from a clean checkout, and the kit-update ECO level was not run. Where the second pass's database (an older synthesis) measured better, its figure is given as well (`runs/signoff_2.rst`, a run of the physical groups alone). The last column names the run of each figure.
+The block's figures come from the fourth layout pass, the first on the synthesis that keeps every flip-flop, taken to GDS and through one full sign-off run (`runs/signoff_3.rst`, flow of commit e76b90c, checkout of commit 60d4455, recorded in `runs/signoff.csv`). The ECO's figures come from the kit-update ECO run to its end on that database (`runs/eco_4.rst`, ECO stage of commits 04e8122 and cfe613c on the fourth pass's database, checkout of commit cfe613c), with its full sign-off run of `signoff/rxfe_eco.toml` (recorded in `runs/signoff.csv`). Neither run was a `make signoff` from a clean checkout. Where the second pass's database (an older synthesis) measured better, its figure is given as well (`runs/signoff_2.rst`). The last column names the runs.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing (2 M1 spacing markers) and crossings (an entry since corrected) failed; slack, clocks and electrical open | `runs/signoff_3.rst` |
-| Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | `runs/signoff_3.rst`, bench |
-| Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 139,820 | `runs/signoff_3.rst`, size |
-| First-halfband length | 23 to 31 taps | 23 taps | `runs/hb1_taps.rst` |
-| Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -384.2 ps, TNS -145.6 ns, 2,435 endpoints (second pass: -137.6 ps) | `runs/signoff_3.rst`, `runs/signoff_2.rst` |
-| Hold WNS, fast corner | met | -41.8 ps, 165 endpoints (second pass: -5.0 ps) | `runs/signoff_3.rst`, `runs/signoff_2.rst` |
-| Risk path: delay accumulator to input pointer | met | -384.2 ps at sign-off, the worst path (`rate_stage[16]` to `read_position[11]`); the next pass's split delay sum read -86.8 ps at its first global route | `runs/signoff_3.rst`, `runs/pass_5.rst` |
-| Risk path: epoch load through the schedule macro | met | +495.5 ps (schedule macro to its capture register) | `runs/signoff_3.rst`, final timing |
-| Setup, shift mode (10 ns) | met | +777.8 ps | `runs/signoff_3.rst`, final timing |
-| Detailed route | no violations | 0 violations and 0 antenna nets from the router; 2 M1 spacing markers at sign-off | `runs/signoff_3.rst` |
-| DRC and LVS | pass | pass | `runs/signoff_3.rst` |
-| Static IR drop, VDD and VSS | at most 3% per rail | 1.97% and 1.84% at 250.7 mW | `runs/signoff_3.rst` |
-| Clock port skew, clock slew | sign-off bars | 61.0 ps against 45.5 ps at 59 port registers; 126.9 ps against 60 ps at the typical corner at 59 pins | `runs/signoff_3.rst` |
-| Slew and capacitance | Liberty and SDC limits | 20 pins over in slew at the slow corner (up to 452 ps against 320 ps); none in capacitance | `runs/signoff_3.rst` |
-| SLVT share | at most 35% of cells | 22.8% of 181,201 cells | `make check-layout`, fourth pass |
-| Clock insertion delay, slow corner | at most 450 ps | 518.3 ps (over) | `make check-layout`, fourth pass |
-| Clock skew over registers and macros | at most 60 ps slow, 40 ps fast | 162.1 ps slow, 123.4 ps fast (over) | `make check-layout`, fourth pass |
-| Transit stages | three stages in their fences | in their fences, 128.62 and 126.80 um apart | `make check-layout`, fourth pass |
-| Scan shift | every chain | all 16 chains of the fourth pass's final netlist | `make scan-shift`, fourth pass |
-| Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | floorplan stage log |
-| Coverage, lines and branches | 90% | 99.5% and 99.5% | `runs/signoff_3.rst`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three of the four survivors proved equivalent at their unit's ports, one of them in functional mode only | `runs/signoff_3.rst`; Verification, Surviving mutants |
+| Target | Specification | rxfe, fourth pass | rxfe-eco, ECO 4 | Runs |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing (2 M1 spacing markers) and crossings (an entry since corrected) failed; slack, clocks and electrical open | SIGNOFF FAIL: slack, clocks, routing (4 M1 spacing markers) and rtl (a newer RTL) failed, 25 groups passed | `runs/signoff_3.rst`, `runs/eco_4.rst` |
+| Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | the same RTL; gate-level simulation of the ECO netlist passes | bench, gatesim |
+| Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 139,820 | 139,822 (183,496 cells in all) | size |
+| First-halfband length | 23 to 31 taps | 23 taps | the same | `runs/hb1_taps.rst` |
+| Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -384.2 ps, TNS -145.6 ns, 2,435 endpoints (second pass: -137.6 ps) | -505.1 ps on raised wires, TNS -240.2 ns, 3,319 endpoints | slack |
+| Hold WNS, fast corner | met | -41.8 ps, 165 endpoints (second pass: -5.0 ps) | -16.6 ps, 7 endpoints | slack |
+| Risk path: delay accumulator to input pointer | met | -384.2 ps, the worst path (`rate_stage[16]` to `read_position[11]`); the next pass's split delay sum read -71.2 ps at a first global route | -505.1 ps, the worst path | slack, `runs/cts_5.rst` |
+| Risk path: epoch load through the schedule macro | met | +495.5 ps | +495.9 ps | final timing |
+| Setup, shift mode (10 ns) | met | +777.8 ps | +769.2 ps | final timing |
+| Detailed route | no violations | 0 from the router; 2 M1 spacing markers at sign-off | 0 from the router; 4 M1 spacing markers at sign-off, two of them the fourth pass's | routing |
+| DRC and LVS | pass | pass | pass | drc, lvs |
+| Static IR drop, VDD and VSS | at most 3% per rail | 1.97% and 1.84% at 250.7 mW | 1.97% and 1.84% at 251.0 mW | ir |
+| Clock port skew, clock slew | sign-off bars | 61.0 ps against 45.5 ps at 59 port registers; 126.9 ps against 60 ps at the typical corner at 59 pins | 61.2 ps at 59 port registers; 134.4 ps at 82 pins | clocks |
+| Slew and capacitance | Liberty and SDC limits | 20 pins over in slew at the slow corner (up to 452 ps against 320 ps); none in capacitance | pass | electrical |
+| Banned cells of the kit update | none after the ECO | 1,638 AOI/OAI with a three-input group, 32,107 SLVT below x1 | 0 | `make eco-check` |
+| Macros and transit stages unchanged by the ECO | unchanged | | unchanged | `make eco-check`, frozen |
+| SLVT share | at most 35% of cells | 22.8% of 181,201 cells | 5.7% of 183,496 cells | `make check-layout` |
+| Clock insertion delay, slow corner | at most 450 ps | 518.3 ps (over) | 526.0 ps (over) | `make check-layout` |
+| Clock skew over registers and macros | at most 60 ps slow, 40 ps fast | 162.1 ps slow, 123.4 ps fast (over) | 163.2 ps slow, 125.6 ps fast (over) | `make check-layout` |
+| Transit stages | three stages in their fences | in their fences, 128.62 and 126.80 um apart | the same | `make check-layout` |
+| Scan shift | every chain | all 16 chains of the fourth pass's final netlist | not run (see Status) | `make scan-shift` |
+| Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | the same outline | floorplan stage log |
+| Coverage, lines and branches | 90% | 99.5% and 99.5% | the same RTL and bench | coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three of the four survivors proved equivalent at their unit's ports, one of them in functional mode only | the same | mutants; Verification, Surviving mutants |
 
 ## Status
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
-The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. The tree that followed was a trial (A in `runs/cts_4.rst`) and was stopped at its first global route.
+The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree has since been built by the tree stage at the head of `main` (see below), and the global-route stage on it has not ended.
 
-The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). Four forms of the tree stage were judged at their first global route, and none was better than the current one in every figure, so the stage is unchanged. Cloning each clock gate for every 40 um group of its registers took the worst clock-pin slew on global-route parasitics from 181.4 to 99.6 ps and left the bulk of the spread where it was, but its enables then led setup, so it is the next step and not yet in the flow.
+The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). The tree stage now clones each clock gate for every 40 um group of its registers and repairs the clones' enables (`runs/cts_5.rst`). On the fifth pass's probe placement, at a first global route, that tree read 96.4 ps of spread at the slow corner and 66.0 ps at the fast one, against 108.9 and 88.2 ps for the stage's previous tree, with the worst clock-pin slew at 75.5 ps against 181.4 ps and total negative slack at -50.8 ns against -105.2 ns. It has not been routed.
 
-The kit-update ECO ran on the fourth pass's database for the first time (`runs/eco_3.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1) and repaired on the raised wires to -501.1 ps with hold met, but its detailed route among the old wires did not converge and was stopped. About 63,000 unchanged nets had lost their wires by the end of its incremental global route. The ECO stage now takes every signal wire off after its global route, so that its detailed route is a full one. That has not been run.
+The kit-update ECO has run to its end on the fourth pass's database (`runs/eco_3.rst`, `runs/eco_4.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1), its detailed route from the guides of every net ended with no violation, and its own check, its failing cases and its views (`make eco-views`) ran on the result. Its sign-off run (`SIGNOFF FAIL`, 25 groups passed) reads -505.1 ps of setup and -16.6 ps of hold on the raised wires, since the database that it starts from is not closed, and its RTL comparison fails because the fourth pass's database predates the resampler's split sums in this checkout's RTL. The ECO's scan shift was not run, because the fourth pass's chain list is no longer in the build folder. A first attempt of the same route ended clean but lost its database, because the retry procedure passed the router's report path to OpenROAD's `tee` unsubstituted and then found no report. The procedure now builds that command as a list.
 
 `.ci/run` on a clean clone of commit 938e8d5 (the last commit that changes code, here the ECO stage), with an empty HOME, ended `ci: 10 passed, 0 failed` in 12.8 minutes. Later commits change only records, documents and `signoff/pending`.
 
@@ -61,14 +63,15 @@ Closed:
 - sign-off groups that pass on the fourth pass: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, rtl, structure, placement, macros, grid, DRC, LVS, power, IR, parasitics, corners, SDC, constrained, exceptions and goals
 - kit-update scripts: the banned cells (101 masters) and the raised extraction rules and layer RC, derived from the installed kit at build time, each failing on its bad inputs in CI
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
+- kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
 - Setup and hold: -384.2 ps and -41.8 ps on the fourth pass. Its global-route stage gained 96 ps by repair on the first route and gave most of it back on the second route, and hold repair inserted 9 buffers in 70 minutes, for a reason not yet read (`runs/pass_4.rst`). The fifth pass is the next step (see above). The timing ECO on extracted wires (`make route-eco`) has not been run on the full block.
-- Clock tree: insertion 518.3 ps and skew 162.1 ps (slow) and 123.4 ps (fast) at the fourth pass's routed tree, against 450, 60 and 40 ps. Where the spread comes from, and three forms of the tree stage judged at global route, are in `runs/cts_4.rst`. Port registers read 61.0 ps from the mean, and 59 clock pins of the register block's words read up to 126.9 ps of slew at the typical corner.
+- Clock tree: insertion 518.3 ps and skew 162.1 ps (slow) and 123.4 ps (fast) at the fourth pass's routed tree, against 450, 60 and 40 ps. Where the spread comes from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed, judged at a first global route, in `runs/cts_5.rst`. Port registers read 61.0 ps from the mean, and 59 clock pins of the register block's words read up to 126.9 ps of slew at the typical corner.
 - Electrical: 20 pins over the slew limit at the slow corner, up to 452 ps.
 - Routing: two M1 spacing markers that the detailed router did not report.
-- Detailed routing peaks at 47 GB resident with 9 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard, and takes 1 h 45 min to 2 h 15 min.
-- Kit-update ECO: the stage, its finishing, its own check, its views (`make eco-views`) and `signoff/rxfe_eco.toml` are written, and `make signoff` runs the ECO level after the block. On the fourth pass's database the stage replaced every banned instance and reached -501.1 ps of setup on the raised wires with hold met. Its detailed route among the old wires was stopped in its third iteration at 70,852 violations (`runs/eco_3.rst`), so no ECO database, figure or view exists yet. The stage now routes every net again from the guides, which has not been run.
+- Detailed routing peaks at 47.8 GB resident with 9 to 15 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard, and takes 1 h 45 min to 2 h 15 min.
+- Kit-update ECO: run on the fourth pass's database, which is not closed, so its sign-off carries the block's misses (setup -505.1 ps and hold -16.6 ps on the raised wires, port skew and clock slew, the layout check's tree bars) and an RTL comparison against a newer RTL (`runs/eco_4.rst`). The ECO's scan shift was not run, for want of that pass's chain list. The ECO on a closed database, and its record with `--record` from `make signoff`, wait for closure.
 - Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
 - The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
 
