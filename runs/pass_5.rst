@@ -92,3 +92,16 @@ The fifth pass was built again from synthesis with the flow of commit 04e8122, w
     place timing: setup WNS -31.3 ps TNS -8595.1 ps (slow), hold WNS -14.1 ps TNS -1871.5 ps (fast)
 
 The tree stage on it was a trial of changed settings (trial A of :doc:`cts_4`). It read -293.2 ps at its first global route, and the global-route stage was stopped there, so the release of ``test_mode`` for that stage's repair has still not run.
+
+The tree stage with gate clones
+-------------------------------
+
+On that placement, the tree stage of commit feaf414 (trial F of :doc:`cts_5`) made 333 gate clones, and its repair of their enables inserted 335 buffers in 134 nets::
+
+    cts_repaired timing: setup WNS -117.3 ps TNS -2569.7 ps (slow), hold WNS -38.4 ps TNS -282.2 ps (fast)
+
+The global-route stage of commit 2a21faf then started with ``test_mode`` released. Its first route had no overflow after 11 extra iterations, with 1,402,200 um of wire::
+
+    global_route timing: setup WNS -204.3 ps TNS -52330.8 ps (slow), hold WNS -49.8 ps TNS -2189.0 ps (fast)
+
+That is 15.7 ps and 52.9 ns better than the first build's probe on its own tree (-220.0 ps, TNS -105.2 ns), on a different placement of the same flow. The stage's repair was still running when this record was written, so its result, the detailed route and sign-off are not here.
