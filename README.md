@@ -69,7 +69,7 @@ Open:
 - Setup and hold: -384.2 ps and -41.8 ps on the fourth pass. Its global-route stage gained 96 ps by repair on the first route and gave most of it back on the second route, and hold repair inserted 9 buffers in 70 minutes, for a reason not yet read (`runs/pass_4.rst`). The fifth pass is the next step (see above). The timing ECO on extracted wires (`make route-eco`) has not been run on the full block.
 - Clock tree: insertion 518.3 ps and skew 162.1 ps (slow) and 123.4 ps (fast) at the fourth pass's routed tree, against 450, 60 and 40 ps. Where the spread comes from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed, judged at a first global route, in `runs/cts_5.rst`. Port registers read 61.0 ps from the mean, and 59 clock pins of the register block's words read up to 126.9 ps of slew at the typical corner.
 - Electrical: 20 pins over the slew limit at the slow corner, up to 452 ps.
-- Routing: two M1 spacing markers that the detailed router did not report.
+- Routing: two M1 spacing markers that the detailed router did not report. They sit inside an `A2O1A1Ixp33_ASAP7_75t_R` cell, between its C pin and its output's stub, and came back at the same place after the ECO routed every net again, with a second such cell elsewhere (`runs/eco_4.rst`).
 - Detailed routing peaks at 47.8 GB resident with 9 to 15 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard, and takes 1 h 45 min to 2 h 15 min.
 - Kit-update ECO: run on the fourth pass's database, which is not closed, so its sign-off carries the block's misses (setup -505.1 ps and hold -16.6 ps on the raised wires, port skew and clock slew, the layout check's tree bars) and an RTL comparison against a newer RTL (`runs/eco_4.rst`). The ECO's scan shift was not run, for want of that pass's chain list. The ECO on a closed database, and its record with `--record` from `make signoff`, wait for closure.
 - Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
