@@ -127,6 +127,6 @@ The late registers are gone, and trial F's tree is the best of every trial in ev
 Decision
 --------
 
-``flow/cts.tcl`` now takes trial F's form: a clone for every 40 um group of a gate's registers, electrical repair of the clones' enables, gate clusters of 40 um, the guard on gate moves, and no ``-balance_levels``. Against the stage's previous tree on the same placement it read the spread at global route 12.5 ps narrower (96.4 against 108.9 ps), the worst clock-pin slew 105.9 ps lower, the total negative slack 54.4 ns smaller and the risk path 15.6 ps better, with setup and hold within 3 ps. The spread is still over the specification's 60 ps, and which registers set it in trial F has not been read.
+``flow/cts.tcl`` now takes trial F's form: a clone for every 40 um group of a gate's registers, electrical repair of the clones' enables, gate clusters of 40 um, the guard on gate moves, and no ``-balance_levels``. Against the stage's previous tree on the same placement it read the spread at global route 12.5 ps narrower (96.4 against 108.9 ps), the worst clock-pin slew 105.9 ps lower, the total negative slack 54.4 ns smaller and the risk path 15.6 ps better, with setup and hold within 3 ps. The spread is still over the specification's 60 ps. In trial F both of its ends are tails of the bulk rather than single registers (26 pins below 410 ps and 226 above 480 ps, against 19,963 between 430 and 480 ps). The earliest are lane 1's output-stream hold registers on their gate near the north-east corner (399.5 ps), and the latest are register-tree leaves in lane 0's resampler and output buffer near (72, 152) um (495.9 ps), whose leaf buffers hang about 30 um west of their parent.
 
 Not run: the tree stage in trial F's form inside the flow, the global-route stage's repair on it, a detailed route and any extracted figure.
