@@ -224,6 +224,8 @@ Clock tree
 
 Each clock has one register tree. The tree builder works from the clock port on the west edge, with ``BUFx12`` for the trunk and ``BUFx8`` at the leaves, and clusters the registers by location. The macros' clock pins are taken off the clock net while the tree is built and then hung on leaf buffers of their own below the nearest register leaf. Otherwise the tree builder gives the macros a tree of their own, which was clocked well ahead of the registers. The clock gates get their own small trees below them, which the tree builder balances against the free registers by delay buffers.
 
+A clock gate whose registers lie more than 40 um apart is cloned before the tree is built, one clone for each group of registers within 40 um, placed at the group's centre and sharing the gate's enable and test enable. The register block's word gates would otherwise drive 16 registers over up to 113 um, whose clock wires gave 400 ps of slew. The clones' enable nets are buffered before the tree is built, and the tree builder clusters the gates within 40 um.
+
 The clock budget follows from the 909 ps cycle. At the slow corner a register takes about 110 ps for clock to output and setup, the setup uncertainty is 30 ps, and 5% OCV on the unshared parts of a launch and a capture clock path of 450 ps each costs up to 45 ps. The kit-update ECO raises wire capacitance on the closed database, so we keep another 45 ps (5%) of setup slack for it. That leaves about 680 ps, of which we give 60 ps to skew and the rest to logic and wires. The fast corner's delays are about 0.62 of the slow corner's (237 ps against 382 ps of mean register insertion on the first tree), so the same tree reads about 37 ps of skew there, which we round to 40 ps. Every picosecond of fast-corner skew between two registers also needs hold buffers, and the macro inputs already need about 50 ps each.
 
 The layout check (``scripts/check_layout.tcl``) holds the final tree, in functional mode with extracted parasitics, to these bars over every register and macro clock pin:
