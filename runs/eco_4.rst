@@ -135,7 +135,7 @@ Every other group passed: lock, size (139,822 logic cells), design, bench, struc
 
 The ECO's own repair took the electrical group from 20 slew misses to none, and hold from -41.8 to -16.6 ps. Setup lost 121 ps to the raised capacitance and the LVT twins of the SLVT cells, close to ECO 3's estimate of -501.1 ps. The specification's 45 ps of setup margin for the ECO was never there to spend, because the database was not closed.
 
-The four M1 markers lie at two places, and both are in an ``A2O1A1Ixp33_ASAP7_75t_R`` cell (``_210930_`` at (28.9, 164.1) um, mirrored, and ``_256519_`` at (170.6, 102.6) um), between the net on its C input and its output Y or the cell itself. The first place carries the fourth pass's two markers, although every signal net was routed again from its guides, so they do not come from the old wires. In the cell's own frame both markers sit at (0.257, 0.05) um, between the lower end of the C pin (x 0.234 to 0.252 um, from y 0.081 um) and the lower stub of Y (x 0.262 to 0.306 um, y 0.037 to 0.055 um). We take it that the router reaches C at its lower end with metal that comes too close to Y's stub, which its own rule check accepts and the kit's deck does not. The next step is to keep the router off that access point, or the cell out of the flow, and to look for the same pattern in the cell's other flavours.
+The four M1 markers lie at two places, and both are in an ``A2O1A1Ixp33_ASAP7_75t_R`` cell (``_210930_`` at (28.9, 164.1) um, mirrored, and ``_256519_`` at (170.6, 102.6) um), between the net on its C input and its output Y or the cell itself. The first place carries the fourth pass's two markers, although every signal net was routed again from its guides, so they do not come from the old wires. In the cell's own frame both markers sit at (0.257, 0.05) um, between the lower end of the C pin (x 0.234 to 0.252 um, from y 0.081 um) and the lower stub of Y (x 0.262 to 0.306 um, y 0.037 to 0.055 um). We read the M1 and V1 shapes of the ECO's GDS at both places with KLayout. In both, the M1 of pin C is drawn 35 to 37 nm past the pin's lower end (to y 164.116 um at the first place, under a V1 at 164.070 to 164.088 um, and to y 102.644 um at the second), which leaves 10 nm to Y's stub beside it. So the router's own metal on C, which its rule check accepts, makes the marker. The next step is to keep the router off that end of the pin, or the cell out of the flow, and to look for the same pattern in the cell's other flavours.
 
 The RTL comparison reads the RTL of this checkout, in which the resampler's delay and rate sums are split over the slot and update edges (three commits after the fourth pass), while the ECO database keeps the fourth pass's netlist. Its differing registers include ``lane0.resampler.farrow.fraction``, and the new sum registers (``delay_low_sum``) have no partner in the netlist. To confirm the cause, the rtl group alone was run on the same ECO database from a checkout of commit 60d4455, the fourth pass's RTL, with this configuration, and it passed (``SIGNOFF PARTIAL rxfe-eco (not signed off): 1 passed``). On an ECO of a database built from this checkout, the group compares like with like.
 
