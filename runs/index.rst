@@ -248,8 +248,8 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 (router); 4 M1 spacing at sign-off
      - 23,167 cells
    * - :doc:`pass_5`
-     - fifth pass again: the tree stage with gate clones, then the global-route stage with test_mode released, read at its first route; its repair had not ended
-     - -204.3 (first global route)
+     - fifth pass again: the tree stage with gate clones, then the global-route stage with test_mode released, read at its first route and after its setup repair; its hold repair had not ended
+     - -204.3 (first global route), -33.4 (after setup repair)
      - -52,331
      - -49.8
      - 0 after 11 extra iterations

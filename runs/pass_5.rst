@@ -104,4 +104,8 @@ The global-route stage of commit 2a21faf then started with ``test_mode`` release
 
     global_route timing: setup WNS -204.3 ps TNS -52330.8 ps (slow), hold WNS -49.8 ps TNS -2189.0 ps (fast)
 
-That is 15.7 ps and 52.9 ns better than the first build's probe on its own tree (-220.0 ps, TNS -105.2 ns), on a different placement of the same flow. The stage's repair was still running when this record was written, so its result, the detailed route and sign-off are not here.
+That is 15.7 ps and 52.9 ns better than the first build's probe on its own tree (-220.0 ps, TNS -105.2 ns), on a different placement of the same flow. The stage's electrical repair then fixed 540 slew and 3 capacitance violations (614 buffers, 370 cells resized), and its setup repair on global-route parasitics ended at::
+
+    final |     130 |    1774 |      214 |      3 |   398 |    +0.1% |  -33.448 |     -361.9 |     -114.5 |      5 | lane0.resampler.farrow.delay_low_sum\[15\]$
+
+that is -33.4 ps with 5 endpoints left, against -373.5 ps at the end of the fourth pass's stage. Hold repair then started on 2,439 endpoints (-57.5 ps). It was still running when this record was written, so the stage's end, its second route, the detailed route and sign-off are not here.
