@@ -69,7 +69,10 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   # Setup after legalization
   # At the tree stage, legalizing the hold buffers at the macro inputs moved the
   # lane 0 HB2 product rows and took setup from +0.04 to -261 ps, so setup is
-  # repaired once more on the legal placement.
+  # repaired once more on the legal placement. The hold buffers leave nets whose
+  # global routes miss a pin, and that repair stopped on one with RSZ-0074 in
+  # the fifth pass, so the design is routed again first.
+  route_or_fail global_route_hold$round
   repair_timing -setup -repair_tns 100 -max_utilization 85
   detailed_placement -max_displacement {500 100}
   if {[catch {check_placement -verbose} message]} {

@@ -248,7 +248,7 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 (router); 4 M1 spacing at sign-off
      - 23,167 cells
    * - :doc:`pass_5`
-     - fifth pass again: the tree stage with gate clones, then the global-route stage with test_mode released, read at its first route and after its setup repair; its hold repair had not ended
+     - fifth pass again: the tree stage with gate clones, then the global-route stage with test_mode released, read at its first route and after its setup repair; stopped with RSZ-0074 in the setup repair after hold repair
      - -204.3 (first global route), -33.4 (after setup repair)
      - -52,331
      - -49.8

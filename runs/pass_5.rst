@@ -108,4 +108,9 @@ That is 15.7 ps and 52.9 ns better than the first build's probe on its own tree 
 
     final |     130 |    1774 |      214 |      3 |   398 |    +0.1% |  -33.448 |     -361.9 |     -114.5 |      5 | lane0.resampler.farrow.delay_low_sum\[15\]$
 
-that is -33.4 ps with 5 endpoints left, against -373.5 ps at the end of the fourth pass's stage. Hold repair then started on 2,439 endpoints (-57.5 ps). It was still running when this record was written, so the stage's end, its second route, the detailed route and sign-off are not here.
+that is -33.4 ps with 5 endpoints left, against -373.5 ps at the end of the fourth pass's stage. Hold repair then met its 15 ps margin on 2,439 endpoints with 31 buffers, and legalization moved cells by at most 20.1 um. The second setup repair, which follows legalization, stopped at once::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_160347_/Y' and net '_108250_' at grid (163875, 134235): found route to 2 pins, expected 3
+    Error: global_route.tcl, 82 RSZ-0074
+
+The hold repair and legalization had changed nets after the route that the parasitics come from, and the resizer found one whose route reaches fewer pins than the net now has. The fourth pass ran the same sequence without meeting such a net. The stage wrote no database, so the 1 h 40 min of the stage were lost. It now routes the design again between legalization and that repair, as it does after the round, which costs one more global route (about 25 minutes). That has not been run, and the stage, the detailed route and sign-off of this pass are still to come.

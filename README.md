@@ -39,7 +39,7 @@ The block's figures come from the fourth layout pass, the first on the synthesis
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
-The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree has since been built by the tree stage at the head of `main` (see below), and the global-route stage on it read -204.3 ps (TNS -52.3 ns) and -49.8 ps of hold at its first route with no overflow. Its setup repair on global-route parasitics ended at -33.4 ps with 5 endpoints left, against -373.5 ps at the end of the fourth pass's stage. Its hold repair had not ended when these figures were written (`runs/pass_5.rst`).
+The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree has since been built by the tree stage at the head of `main` (see below), and the global-route stage on it read -204.3 ps (TNS -52.3 ns) and -49.8 ps of hold at its first route with no overflow. Its setup repair on global-route parasitics ended at -33.4 ps with 5 endpoints left, against -373.5 ps at the end of the fourth pass's stage. The stage then stopped with RSZ-0074 in its setup repair after hold repair, on a net changed since the route, and wrote no database. It now routes again before that repair, which has not been run (`runs/pass_5.rst`).
 
 The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). The tree stage now clones each clock gate for every 40 um group of its registers and repairs the clones' enables (`runs/cts_5.rst`). On the fifth pass's probe placement, at a first global route, that tree read 96.4 ps of spread at the slow corner and 66.0 ps at the fast one, against 108.9 and 88.2 ps for the stage's previous tree, with the worst clock-pin slew at 75.5 ps against 181.4 ps and total negative slack at -50.8 ns against -105.2 ns. It has not been routed.
 
