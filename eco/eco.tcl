@@ -54,7 +54,7 @@ close $in
 if {![llength $banned]} { fail "$banned_file names no master" }
 array set is_banned {}
 foreach name $banned { set is_banned($name) 1 }
-set_dont_use [concat $banned {DFFHQx4_ASAP7_75t_* SDFL* ICG* TAPCELL* FILLER* DECAP*}]
+set_dont_use [concat $banned {DFFHQx4_ASAP7_75t_* SDFL* ICG* TAPCELL* FILLER* DECAP* A2O1A1Ixp33_ASAP7_75t_*}]
 
 proc banned_class {name} {
   if {[regexp {^(AOI|OAI)[0-9]*3} $name]} { return aoi_oai_three_input }

@@ -4,7 +4,7 @@ source flow/common.tcl
 read_db $build/4_place.odb
 read_constraints
 set_layer_parasitics
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* TAPCELL* FILLER* DECAP*}
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* TAPCELL* FILLER* DECAP* A2O1A1Ixp33_ASAP7_75t_*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -7,7 +7,9 @@ FLOW_THREADS := 6
 
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* SDF* ICG*
+# A2O1A1Ixp33 is barred because the router lands a via on the lower end of
+# its C pin and adds a line-end patch 10 nm from Y, which the DRC deck flags.
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* SDF* ICG* A2O1A1Ixp33_ASAP7_75t_*
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \

@@ -4,7 +4,7 @@ source flow/common.tcl
 read_db $build/3_pdn.odb
 read_constraints
 set_layer_parasitics
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB*}
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB* A2O1A1Ixp33_ASAP7_75t_*}
 
 # Synthesis buffers
 # ABC buffers wide fanouts as long chains of BUFx2 and HB1 delay cells, 15 deep on some

@@ -10,7 +10,7 @@ set_layer_parasitics
 source flow/rc_correlation.tcl
 # Scan flops may be resized among the SDFH drives, since the worst path of the
 # tree stage started at an SDFHx1 that drove 22 loads with 307 ps of slew.
-set_dont_use {DFFHQx4_ASAP7_75t_* SDFL* ICG* TAPCELL* FILLER* DECAP*}
+set_dont_use {DFFHQx4_ASAP7_75t_* SDFL* ICG* TAPCELL* FILLER* DECAP* A2O1A1Ixp33_ASAP7_75t_*}
 
 # Layers
 # Signals stay off M1, which holds the cell pins and the rails. Clocks use the

@@ -6,7 +6,7 @@ read_constraints
 set_repair_limits
 set_layer_parasitics
 # Delay cells are kept for hold repair after the clock tree
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB*}
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB* A2O1A1Ixp33_ASAP7_75t_*}
 
 # Port buffers
 # test_mode is under case analysis in the flow SDC, which buffer_ports skips

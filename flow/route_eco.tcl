@@ -9,7 +9,7 @@ source flow/rxfe_tree.sdc
 set_layer_parasitics
 source flow/rc_correlation.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {DFFHQx4_ASAP7_75t_* SDFL* ICG* TAPCELL* FILLER* DECAP*}
+set_dont_use {DFFHQx4_ASAP7_75t_* SDFL* ICG* TAPCELL* FILLER* DECAP* A2O1A1Ixp33_ASAP7_75t_*}
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
   fail "6_route.odb holds no global routes"
