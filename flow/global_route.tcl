@@ -25,10 +25,12 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # Full route
 # The router stops with GRT-0116 when overflow remains. The database is then
 # kept for the congestion map, and the stage fails so that detailed routing
-# does not start.
+# does not start. The worst tenth of the nets by slack are routed first in
+# the congestion passes, because in the fifth pass a re-route after repair
+# detoured the repaired paths by up to 140 ps.
 proc route_or_fail {name} {
   global build
-  if {[catch {global_route -congestion_iterations 100 -verbose \
+  if {[catch {global_route -congestion_iterations 100 -critical_nets_percentage 10 -verbose \
                 -congestion_report_file $build/${name}_congestion.rpt} message]} {
     write_db $build/6_1_global_route_overflow.odb
     fail "$name: $message, see $build/${name}_congestion.rpt"
@@ -37,43 +39,33 @@ proc route_or_fail {name} {
   report_stage_timing $name
 }
 
+estimate_parasitics -placement
 pin_access
 route_or_fail global_route
 
 # Repair on global-route parasitics
-# Each round repairs on the last full route's parasitics, then routes the
-# whole design again. Repair with incremental routing stopped the second
-# pass with GRT-0229 (an edge usage of 65535 against 3,400) in its first
-# setup round, and in the first pass its route left congestion that its
-# report did not show.
+# Each round repairs on the last full route's parasitics, legalizes, and
+# routes the whole design again. Repair with incremental routing stopped the
+# second pass with GRT-0229 (an edge usage of 65535 against 3,400).
 proc setup_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
-# One round: on the full block a round takes about 35 minutes, and the
-# second round of the first pass gained 25 ps that the timing ECO on the
-# extracted wires can gain as well.
-set repair_rounds 1
+# Electrical repair opens every round, since each route lengthens some
+# repaired nets again. In the fifth pass a NAND2xp33 drove 12 fF at 548 ps of
+# slew after the last route, against the 200 ps repair limit. Setup is
+# repaired with 30 ps of margin, because the next route took back 140 ps of a
+# repair there.
+set repair_rounds 2
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   # test_mode is released as at placement, since the routed clock gates'
   # scan-enable pins were up to 0.5 ns of slew at sign-off
-  if {$round == 1} {
-    unset_case_analysis [get_ports test_mode]
-    repair_electrical
-    set_case_analysis 0 [get_ports test_mode]
-  }
-  repair_timing -setup -repair_tns 100 -max_utilization 85
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -max_utilization 85
-  detailed_placement -max_displacement {500 100}
+  unset_case_analysis [get_ports test_mode]
+  repair_electrical
+  set_case_analysis 0 [get_ports test_mode]
 
-  # Setup after legalization
-  # At the tree stage, legalizing the hold buffers at the macro inputs moved the
-  # lane 0 HB2 product rows and took setup from +0.04 to -261 ps, so setup is
-  # repaired once more on the legal placement. The hold buffers leave nets whose
-  # global routes miss a pin, and that repair stopped on one with RSZ-0074 in
-  # the fifth pass, so the design is routed again first.
-  route_or_fail global_route_hold$round
-  repair_timing -setup -repair_tns 100 -max_utilization 85
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 85
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -max_utilization 85
   detailed_placement -max_displacement {500 100}
   if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
@@ -81,7 +73,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   write_db $build/6_1_global_route_repaired.odb
 
   route_or_fail global_route_round$round
-  if {[setup_wns] >= 0} break
+  if {[setup_wns] >= 30} break
 }
 report_paths 20 $build/global_route_paths.rpt
 
