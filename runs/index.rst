@@ -255,3 +255,19 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 11 extra iterations
      -
      -
+   * - :doc:`pass_5`
+     - fifth pass's global-route stage to its end, with a route between hold repair and the last setup repair; each route after a repair read 140 to 250 ps worse than the repair; detailed route stopped after 15 minutes
+     - -211.8 (last global route)
+     - -18,099
+     - -18.3
+     - 0 after 13 extra iterations
+     -
+     -
+   * - :doc:`pass_6`
+     - A2O1A1Ixp33 barred from synthesis on; two trials of the global-route stage's router settings, each to its first route, then the stage with resistance-aware layers and repair in every round
+     - -238.8 (critical nets only), -97.4 (resistance-aware), first global route
+     - -103,689, -25,158
+     - -19.0, -16.3
+     - 0 after 11 extra iterations
+     -
+     -

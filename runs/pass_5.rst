@@ -114,3 +114,29 @@ that is -33.4 ps with 5 endpoints left, against -373.5 ps at the end of the four
     Error: global_route.tcl, 82 RSZ-0074
 
 The hold repair and legalization had changed nets after the route that the parasitics come from, and the resizer found one whose route reaches fewer pins than the net now has. The fourth pass ran the same sequence without meeting such a net. The stage wrote no database, so the 1 h 40 min of the stage were lost. It now routes the design again between legalization and that repair, as it does after the round, which costs one more global route (about 25 minutes). That has not been run, and the stage, the detailed route and sign-off of this pass are still to come.
+
+The global-route stage with a route before the last repair
+----------------------------------------------------------
+
+The stage of commit beab3bb ran on the same tree database at 8 threads. Its first route, electrical repair and setup repair repeated the figures above exactly (-204.3 ps, then -33.4 ps). The later steps read::
+
+    global_route_hold1 timing: setup WNS -289.5 ps TNS -28747.4 ps (slow), hold WNS -2.3 ps TNS -5.0 ps (fast)
+    final |      97 |    1033 |      103 |      2 |   291 |    +0.0% |  -72.614 |     -737.0 |     -242.6 |      6 | lane0.resampler.farrow.delay_low_sum\[15\]$
+    global_route_round1 timing: setup WNS -211.8 ps TNS -18098.9 ps (slow), hold WNS -18.3 ps TNS -38.7 ps (fast)
+    global_route clock slew: worst 94.2 ps at gate_clone_129/CLK, 1 of 21733 clock pins over 80 ps (slow)
+    global_route clock tree: core_clk slow, 20292 pins, arrival 404.7 to 504.2 ps, spread 99.4 ps
+    global_route clock tree: core_clk fast, 20292 pins, arrival 251.7 to 324.2 ps, spread 72.6 ps
+
+The last route had no overflow after 13 extra iterations and 1,468,370 um of wire, with M2 at 66% of its capacity, M5 at 21% and M7 at 6%.
+
+So each route after a repair took back most of what the repair had gained. Legalizing the first repair (1,774 cells resized, 214 buffers, 31 hold buffers) moved cells by 0.1 um on average and up to 20.1 um, and raised the placement's wire length from 963,806 to 999,037 um (4%), which the next route read as -289.5 ps. The second legalization changed the wire length by 0.05%, yet the route after it read -211.8 ps against the repair's own -72.6 ps, because the repair had timed its new and changed nets on placement estimates.
+
+The two worst paths of the last route, read from the stage's database with its own settings, show where the time goes::
+
+    Cap   Slew  Delay   Time   Description
+   12.0  547.6  256.9 1080.4 ^ _157362_/Y (NAND2xp33_ASAP7_75t_R)            into a history macro's wdata_in[21], -211.8 ps
+   13.8  426.5  182.7  807.8 ^ _175132_/Y (OAI211xp5_ASAP7_75t_SL)           into lane 0's rate[137], -168.9 ps
+
+Both are weak cells whose nets grew after the stage's only electrical repair, which ran before the first round, so nothing held them to the 200 ps repair limit after that.
+
+The detailed route was started on this database and stopped after 15 minutes, since at -211.8 ps timing was not nearly met. The sixth pass takes the causes into its global-route stage (:doc:`pass_6`).

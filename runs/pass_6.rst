@@ -69,4 +69,84 @@ The first two changes and the third were first run as two trials side by side on
      - 1,420,390 um
      - 1,402,616 um
 
-Resistance-aware layers gained 141 ps of setup and three quarters of the total negative slack at the first route, with 1% less wire. The stage takes all three changes. The first trial's total negative slack is twice that of the fifth pass's first route (-52.3 ns on its own tree), so a third trial with resistance-aware layers and without the critical nets ran beside the stage (6 threads). Its first route read exactly what the stage's did, to the tenth of a picosecond and the last um of wire, so the preference for critical nets changed nothing there. The stage at 8 threads and the second trial at 6 also read the same.
+Resistance-aware layers gained 141 ps of setup and three quarters of the total negative slack at the first route, with 1% less wire. The stage takes all three changes. The first trial's total negative slack is twice that of the fifth pass's first route (-52.3 ns on its own tree), so a third trial with resistance-aware layers and without the critical nets ran beside the stage (6 threads). Its first route read exactly what the stage's did, to the tenth of a picosecond and the last um of wire, so the preference for critical nets changed nothing there. It still matched the stage after the first round's repairs and route, and was stopped in the second round. The stage at 8 threads and the second trial at 6 also read the same.
+
+The stage's first round
+-----------------------
+
+The stage of commit d2af8aa ran at 8 threads. Its first round fixed 597 slew violations and one capacitance violation (673 buffers in 477 nets, 390 cells resized), then repaired setup with its margin and hold::
+
+    final |      28 |    4665 |      352 |      2 |   770 |    +0.2% |   -2.503 |       -3.7 |       -3.6 |    522 | lane1.mixer.ring_freq\[185\]$_DFFE_PP_/D
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+
+Legalization moved cells by up to 24.2 um and raised the placement's wire length from 965,309 to 991,541 um (2.7%). The route after the round had no overflow after 13 extra iterations, with 1,430,219 um of wire (M2 at 64.6%, M6 at 35.1%, M7 at 8.4%)::
+
+    global_route_round1 timing: setup WNS -16.2 ps TNS -243.2 ps (slow), hold WNS 7.2 ps TNS 0.0 ps (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pass 5 (commit beab3bb)
+     - Pass 6 (commit d2af8aa)
+   * - first route, setup and TNS
+     - -204.3 ps, -52.3 ns
+     - -97.4 ps, -25.2 ns
+   * - repair's own figure in the first round
+     - -33.4 ps, then -72.6 ps after a route between hold repair and setup repair
+     - -2.5 ps
+   * - route after the first round, setup and TNS
+     - -211.8 ps, -18.1 ns
+     - -16.2 ps, -0.24 ns
+   * - route after the first round, hold
+     - -18.3 ps
+     - +7.2 ps
+
+The route now takes back 14 ps of the repair's figure instead of 140 ps. The round did not keep its 30 ps margin, so the stage ran its second round.
+
+The second round
+----------------
+
+The second round fixed 159 slew violations (177 buffers in 135 nets, 83 cells resized), repaired setup to -1.2 ps with 63 buffers and 1,461 cells resized, and needed no hold buffer. Legalization moved cells by up to 18.2 um and added 0.2% of wire length. The last route had no overflow after 9 extra iterations, with 1,455,764 um of wire (M2 at 65.4%, M6 at 36.0%, M7 at 7.6%)::
+
+    global_route_round2 timing: setup WNS -8.6 ps TNS -31.1 ps (slow), hold WNS 4.4 ps TNS 0.0 ps (fast)
+    global_route clock slew: worst 47.6 ps at control.regs.gen_carrier[1].gen_word[6].word_gate.gate/CLK, 0 of 21692 clock pins over 80 ps (slow)
+    global_route clock tree: core_clk slow, 20292 pins, arrival 355.9 to 420.1 ps, spread 64.2 ps
+    global_route clock tree: core_clk fast, 20292 pins, arrival 209.6 to 247.0 ps, spread 37.5 ps
+
+The worst endpoints of the last route are spread over the block, none of them a single deep cause::
+
+    lane0.mixer.ring_ramp[122]$_DFFE_PP_/D                                      -8.6    16
+    lane0.resampler.farrow.component[0].product1_carry[23]$_DFF_P_/D            -6.9    29
+    lane0.mixer.ring_freq[183]$_DFFE_PP_/D                                      -3.5    36
+    lane0.resampler.farrow.read_position[20]$_SDFFE_PP0P_/D                     -2.6    36
+    lane1.resampler.farrow.rate[133]$_SDFFE_PN0P_/D                             -2.3    33
+
+``read_position`` is the resampler's risk path into the input pointer, at -2.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of the global-route stage
+     - Pass 5 (commit beab3bb)
+     - Pass 6 (commit d2af8aa)
+   * - setup, TNS (slow)
+     - -211.8 ps, -18.1 ns
+     - -8.6 ps, -31.1 ps
+   * - hold (fast)
+     - -18.3 ps
+     - +4.4 ps
+   * - worst clock-pin slew (slow)
+     - 94.2 ps, 1 pin over 80 ps
+     - 47.6 ps, none over 80 ps
+   * - register arrival spread, slow and fast
+     - 99.4 and 72.6 ps
+     - 64.2 and 37.5 ps
+   * - latest register arrival (slow)
+     - 504.2 ps
+     - 420.1 ps
+   * - wire length
+     - 1,468,370 um
+     - 1,455,764 um
+
+The figures are on global-route parasitics, whose correlation with extraction is corrected by the flow's layer RC (:doc:`correlation_1`) and has not yet been measured on a routed sixth pass. The setup margin that the stage aims at (30 ps) is not met, and the 45 ps that the kit-update ECO needs is further away. The detailed route, finishing and sign-off of this pass have not been run. The stage took 2 h.

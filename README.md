@@ -39,13 +39,15 @@ The block's figures come from the fourth layout pass, the first on the synthesis
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
-The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the only routed database of the current synthesis. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree has since been built by the tree stage at the head of `main` (see below), and the global-route stage on it read -204.3 ps (TNS -52.3 ns) and -49.8 ps of hold at its first route with no overflow. Its setup repair on global-route parasitics ended at -33.4 ps with 5 endpoints left, against -373.5 ps at the end of the fourth pass's stage. The stage then stopped with RSZ-0074 in its setup repair after hold repair, on a net changed since the route, and wrote no database. It now routes again before that repair, which has not been run (`runs/pass_5.rst`).
+The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) is the last routed database of the block. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree was built by the tree stage with gate clones, and the global-route stage of commit beab3bb on it ended at -211.8 ps, because each route after a repair took back 140 to 250 ps of what the repair had gained, and weak cells drove nets that had grown since the stage's only electrical repair (`runs/pass_5.rst`). Its detailed route was stopped after 15 minutes, since timing was not nearly met.
 
-The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). The tree stage now clones each clock gate for every 40 um group of its registers and repairs the clones' enables (`runs/cts_5.rst`). On the fifth pass's probe placement, at a first global route, that tree read 96.4 ps of spread at the slow corner and 66.0 ps at the fast one, against 108.9 and 88.2 ps for the stage's previous tree, with the worst clock-pin slew at 75.5 ps against 181.4 ps and total negative slack at -50.8 ns against -105.2 ns. It has not been routed.
+The sixth pass (`runs/pass_6.rst`) is built from synthesis with `A2O1A1Ixp33_ASAP7_75t_*` on the dont-use list (see Routing below). Its global-route stage (commit d2af8aa) assigns layers with wire resistance in view, opens every round with an electrical repair and repairs setup with 30 ps of margin. Its first route read -97.4 ps (TNS -25.2 ns), against -238.8 ps without resistance-aware layers on the same tree, and the route after its first round read -16.2 ps (TNS -0.24 ns) and +7.2 ps of hold with no overflow. Its second round ended at -8.6 ps (TNS -31.1 ps) and +4.4 ps of hold after the last route, and its tree read 64.2 ps of spread at the slow corner and 37.5 ps at the fast one, 420.1 ps of latest arrival and 47.6 ps of worst clock-pin slew, all on global-route parasitics. The detailed route, finishing and sign-off of this pass are next.
+
+The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). The tree stage now clones each clock gate for every 40 um group of its registers and repairs the clones' enables (`runs/cts_5.rst`). On the fifth pass's probe placement, at a first global route, that tree read 96.4 ps of spread at the slow corner and 66.0 ps at the fast one, against 108.9 and 88.2 ps for the stage's previous tree, with the worst clock-pin slew at 75.5 ps against 181.4 ps and total negative slack at -50.8 ns against -105.2 ns. On the sixth pass, at the end of its global-route stage, the tree reads 64.2 ps and 37.5 ps of spread against the specification's 60 and 40 ps, with no clock pin over 80 ps of slew at the slow corner (`runs/pass_6.rst`). It has not been routed in detail.
 
 The kit-update ECO has run to its end on the fourth pass's database (`runs/eco_3.rst`, `runs/eco_4.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1), its detailed route from the guides of every net ended with no violation, and its own check, its failing cases and its views (`make eco-views`) ran on the result. Its sign-off run (`SIGNOFF FAIL`, 25 groups passed) reads -505.1 ps of setup and -16.6 ps of hold on the raised wires, since the database that it starts from is not closed, and its RTL comparison fails because the fourth pass's database predates the resampler's split sums in this checkout's RTL. The ECO's scan shift was not run, because the fourth pass's chain list is no longer in the build folder. A first attempt of the same route ended clean but lost its database, because the retry procedure passed the router's report path to OpenROAD's `tee` unsubstituted and then found no report. The procedure now builds that command as a list.
 
-`.ci/run` on a clean clone of commit beab3bb (the last commit that changes code, here the global-route stage), with an empty HOME, ended `ci: 10 passed, 0 failed` in 12 minutes. Later commits change only records, documents and `signoff/pending`.
+`.ci/run` on a clean clone of commit d2af8aa (the last commit that changes code, here the global-route stage), with an empty HOME, ended `ci: 10 passed, 0 failed` in 13 minutes. Later commits change only records, documents and `signoff/pending`.
 
 RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). Two changes were made after it, each with its reason in the specification. The second (the split delay sum) is in the RTL at the head of `main` and not in the fourth pass's database.
 
@@ -66,10 +68,10 @@ Closed:
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
-- Setup and hold: -384.2 ps and -41.8 ps on the fourth pass. Its global-route stage gained 96 ps by repair on the first route and gave most of it back on the second route, and hold repair inserted 9 buffers in 70 minutes, for a reason not yet read (`runs/pass_4.rst`). The fifth pass is the next step (see above). The timing ECO on extracted wires (`make route-eco`) has not been run on the full block.
+- Setup and hold: -384.2 ps and -41.8 ps on the fourth pass, the last one with a full sign-off run. The sixth pass's global-route stage reads -8.6 ps and +4.4 ps of hold on global-route parasitics after its second round (see above), and has not yet been routed in detail. The timing ECO on extracted wires (`make route-eco`) has not been run on the full block.
 - Clock tree: insertion 518.3 ps and skew 162.1 ps (slow) and 123.4 ps (fast) at the fourth pass's routed tree, against 450, 60 and 40 ps. Where the spread comes from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed, judged at a first global route, in `runs/cts_5.rst`. Port registers read 61.0 ps from the mean, and 59 clock pins of the register block's words read up to 126.9 ps of slew at the typical corner.
 - Electrical: 20 pins over the slew limit at the slow corner, up to 452 ps.
-- Routing: two M1 spacing markers that the detailed router did not report. They sit inside an `A2O1A1Ixp33_ASAP7_75t_R` cell, between its C pin and its output's stub, and came back at the same place after the ECO routed every net again, with a second such cell elsewhere (`runs/eco_4.rst`).
+- Routing: two M1 spacing markers that the detailed router did not report. They sit inside an `A2O1A1Ixp33_ASAP7_75t_R` cell, between its C pin and its output's stub, and came back at the same place after the ECO routed every net again, with a second such cell elsewhere (`runs/eco_4.rst`). The router lands a via on the lower end of the C pin and adds a line-end patch 10 nm from Y, which its own check accepts. From the sixth pass on the cell is on the dont-use list of synthesis and every repair stage (`runs/dont_use.rst`); no pass without it has been routed yet.
 - Detailed routing peaks at 47.8 GB resident with 9 to 15 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard, and takes 1 h 45 min to 2 h 15 min.
 - Kit-update ECO: run on the fourth pass's database, which is not closed, so its sign-off carries the block's misses (setup -505.1 ps and hold -16.6 ps on the raised wires, port skew and clock slew, the layout check's tree bars) and an RTL comparison against a newer RTL (`runs/eco_4.rst`). The ECO's scan shift was not run, for want of that pass's chain list. The ECO on a closed database, and its record with `--record` from `make signoff`, wait for closure.
 - Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
