@@ -108,8 +108,11 @@ run_step "global route" { global_route -start_incremental }
 # It works to the kit's limits with a small margin rather than the flow's
 # 200 ps, since every new buffer here is routed again.
 run_step "electrical repair" { repair_design -slew_margin 10 -cap_margin 10 }
+# Setup is repaired to 20 ps, because the nets that repair changes are timed on
+# estimates until they are routed, and the sixth pass read 37 ps worse on
+# extracted wires than on its last global route.
 run_step "setup repair" {
-  repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 }
 run_step "hold repair" {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 85
