@@ -271,3 +271,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 11 extra iterations
      -
      -
+   * - :doc:`pass_6`
+     - sixth pass to detailed route (17 router passes, 4 h) and finishing; layout check and scan shift on the final database
+     - -45.3 (extracted)
+     - -2,068
+     - +5.1
+     - 0 after 9 extra iterations
+     - 0 (router)
+     - 183,539 cells

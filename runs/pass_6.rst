@@ -149,4 +149,73 @@ The worst endpoints of the last route are spread over the block, none of them a 
      - 1,468,370 um
      - 1,455,764 um
 
-The figures are on global-route parasitics, whose correlation with extraction is corrected by the flow's layer RC (:doc:`correlation_1`) and has not yet been measured on a routed sixth pass. The setup margin that the stage aims at (30 ps) is not met, and the 45 ps that the kit-update ECO needs is further away. The detailed route, finishing and sign-off of this pass have not been run. The stage took 2 h.
+The figures are on global-route parasitics, whose correlation with extraction is corrected by the flow's layer RC (:doc:`correlation_1`) and has not yet been measured on a routed sixth pass. The setup margin that the stage aims at (30 ps) is not met, and the 45 ps that the kit-update ECO needs is further away. The stage took 2 h.
+
+Detailed route
+--------------
+
+``make route`` ran alone at 14 threads with a 32 GB swap file, and a second one of 12 GB added during the second pass, since 23 GB of swap were in use. It ended with no violation and no antenna net after 17 passes, in 3 h 59 min::
+
+    violations after each pass: 55913 12700 10895 1044 335 134 107 93 36 33 21 8 7 6 2 2 0
+    [INFO DRT-0267] cpu time = 39:25:58, elapsed time = 03:59:03, memory = 42086.24 (MB), peak = 47814.28 (MB)
+
+The fourth pass reached zero after ten passes in 2 h 15 min. The first three passes here took 33, 59 and 42 minutes, longer than the fourth pass's, because the router ran out of memory into swap. From the eighth pass on it worked on one spot with one thread, at 5 to 14 minutes a pass. 98 of the 123 violations in the fifth pass's report lay within (130, 120) to (140, 130) um, the 14 um strip between the top of the centre transit fence (y 122 um) and the two FIFO macros (y 136 um). A window of 10 by 13 um there holds 789 cells at 93% of its area, of them 64 hold buffers, 68 slew buffers, 70 wire repeaters, 14 rebuffer cells, 40 clock-gate clones and their tree buffers, and 74 cells of the two resamplers. The repair rounds of the global-route stage fill that strip, because the resamplers' risk paths and the FIFOs' pins meet there. The router's log of this run was overwritten by a restart that was stopped after 30 seconds, and the lines above were read from it before.
+
+Finishing, routed timing and the layout check
+---------------------------------------------
+
+``make final FINAL_SOURCE=6_route`` placed fillers, extracted the wires with the kit's rules, wrote the views and timed both modes::
+
+    final_func timing: setup WNS -45.3 ps TNS -2068.3 ps (slow), hold WNS 5.1 ps TNS 0.0 ps (fast)
+    final_shift timing: setup WNS 746.5 ps TNS 0.0 ps (slow), hold WNS 11.9 ps TNS 0.0 ps (fast)
+    risk accumulator_to_pointer: slack -27.1 ps, lane0.resampler.farrow.fraction_stage[20]$_DFF_P_/CLK to lane0.resampler.farrow.read_position[20]$_SDFFE_PP0P_/D
+    risk epoch_load_from_schedule: slack 540.8 ps, control.schedule.delay_memory.memory/clk to control.schedule.capture[93]$_DFF_P_/D
+
+Setup reads 36.7 ps worse on the extracted wires than on the stage's last global route (-8.6 ps). The worst endpoints are now all in the resamplers, and most of them in the crowded strip above::
+
+    lane0.resampler.farrow.start_pending[0]  to  lane0.resampler.farrow.rate[37]          -45.3
+    lane0.resampler.farrow.rate_stage[31]    to  lane0.resampler.farrow.rate[85]          -44.9
+    lane0.resampler.farrow.start_pending[2]  to  lane0.resampler.farrow.rate[133]         -43.6
+    lane1.resampler.farrow.rate_low_sum[16]  to  lane1.resampler.farrow.rate[85]          -39.1
+    lane0.resampler.farrow.rate_stage[32]    to  lane0.resampler.farrow.read_position[20] -37.4
+
+The worst path into the input pointer (``read_position``) is -37.4 ps, and the flow's risk report, which starts at the delay accumulator's fraction, reads -27.1 ps. Nine pins are over the slew limit of 320 ps at the slow corner, up to 372 ps.
+
+``make check-layout`` on the final database and its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 4
+     - Pass 6
+     - Bar
+   * - SLVT share
+     - 22.8% of 181,201 cells
+     - 24.8% of 183,539 cells
+     - at most 35%
+   * - latest register or macro arrival, slow (ps)
+     - 518.3
+     - 392.0
+     - 450
+   * - skew over registers and macros, slow / fast (ps)
+     - 162.1 / 123.4
+     - 67.5 / 39.2
+     - 60 / 40
+   * - ``ring_clk`` skew, slow / fast (ps)
+     -
+     - 21.7 / 17.6
+     -
+   * - transit stages
+     - in their fences
+     - in their fences, 128.88 and 126.29 um apart
+     - three stages in their fences
+
+::
+
+    func   slow  core_clk  registers   20272    324.5    357.8    392.0     67.5
+    func   slow  core_clk  macros         38    343.2    365.0    385.9     42.7
+    func   fast  core_clk  all         20310    194.8    218.4    234.0     39.2
+    FAIL clock tree: func slow core_clk skew 67.5 ps over 60.0 ps
+
+The tree now meets the insertion bar and the fast corner's skew bar, and misses the slow corner's by 7.5 ps.
