@@ -279,3 +279,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 9 extra iterations
      - 0 (router)
      - 183,539 cells
+   * - :doc:`signoff_4`
+     - sixth pass, finished from the detailed route, through a full sign-off run: FAIL, open slack and electrical (9 slew pins); clocks and routing pass, so their pending rows are taken out
+     - -43.6 (extracted)
+     - -1,482
+     - +5.2
+     - 0 after 9 extra iterations
+     - 0 (router and sign-off)
+     - 183,539 cells
