@@ -219,3 +219,23 @@ The worst path into the input pointer (``read_position``) is -37.4 ps, and the f
     FAIL clock tree: func slow core_clk skew 67.5 ps over 60.0 ps
 
 The tree now meets the insertion bar and the fast corner's skew bar, and misses the slow corner's by 7.5 ps.
+
+Timing ECO on the routed database
+---------------------------------
+
+``make route-eco`` (``flow/route_eco.tcl`` of commit 0b6a8cb, 14 threads) was first started beside the full sign-off run (:doc:`signoff_4`) and was ended there by the out-of-memory killer in its detailed route. It was then run again alone, with the 32 GB swap file and a second one of 10 GB. Its repair repeated the first run's figures exactly::
+
+    route timing: setup WNS -45.3 ps TNS -2074.1 ps (slow), hold WNS 5.1 ps TNS 0.0 ps (fast)
+    [INFO RSZ-0034] Found 6 slew violations.
+        final |       0 |     431 |       49 |      0 |   175 |    +0.0% |   -7.577 |      -15.5 |       -7.6 |      7 | lane0.resampler.farrow.rate_low_sum\[15\]$_DFF_P_/D
+    route_eco: 383 cells resized, 51 cells added
+    route_eco_estimate timing: setup WNS -7.6 ps TNS -7.6 ps (slow), hold WNS 10.2 ps TNS 0.0 ps (fast)
+    route_eco: 1502 nets to route, 0 of them ripped up here
+    route_eco: 434 changed cells, wires taken off 14741 nets of their neighbours
+
+Setup repair stalled for 1,200 moves on ``lane0.resampler.farrow.rate_low_sum[15]`` at -11.2 ps before its last moves reached -7.6 ps, so the 20 ps margin that it aims at was not reached. The detailed route of the 16,243 nets without wires behaved like a full route, because the first pass of the router works over the whole die. It read 40,617 violations after its first pass and 7,736 after its second (39 and 45 minutes, peak 47.8 GB with about 20 GB in swap), and then stopped in its third pass::
+
+    [ERROR DRT-1231] Pin lane1.resampler.farrow.component\[0\].d3_early\[3\]$_DFFE_PP_/SE does not have access point
+    detailed route: DRT-1231 on 1 pins, wires taken off 4 nets, attempt 2
+
+The retry (``flow/route_retry.tcl``) took the wires off that flop's four nets and ran the router again. The router starts again from its first pass, so each retry costs a whole route: the second attempt read 47,820 violations after its first pass. That cost is a weakness of the stage on a block of this size. Pin access is computed before the first pass and found an access point on every pin (``#stdCellPinNoAp = 0``), so the router lost this one during the third pass, next to the wires that it had laid in the first two.
