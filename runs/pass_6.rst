@@ -239,3 +239,24 @@ Setup repair stalled for 1,200 moves on ``lane0.resampler.farrow.rate_low_sum[15
     detailed route: DRT-1231 on 1 pins, wires taken off 4 nets, attempt 2
 
 The retry (``flow/route_retry.tcl``) took the wires off that flop's four nets and ran the router again. The router starts again from its first pass, so each retry costs a whole route: the second attempt read 47,820 violations after its first pass. That cost is a weakness of the stage on a block of this size. Pin access is computed before the first pass and found an access point on every pin (``#stdCellPinNoAp = 0``), so the router lost this one during the third pass, next to the wires that it had laid in the first two.
+
+The second attempt read 14,978 violations after its second pass, twice the first attempt's, and stopped in its third pass with DRT-1231 on three more flop pins that repair had not touched (``lane1.halfband.hb2.g_bank[0].word[26]/D``, ``lane1.output_stage.stream.dem_i[9]/SI`` and ``lane1.halfband.g_pending[1].sample[22]/SE``), all in lane 1. The third and last attempt was stopped in its first pass, 4 h 30 min after the stage began, since the first two had each lost pins in the same pass and the stage could not have ended within the time left for its finishing and sign-off. No ``6_2_route_eco.odb`` was written, so the sixth pass's final database stays the one finished from the detailed route.
+
+What this shows about the stage:
+
+- Taking the wires off 14,741 neighbour nets to head off DRT-1231 makes the router's first passes as long as a full route (40 to 48 thousand violations), and DRT-1231 still came, on pins of untouched flops in its third pass.
+- Each retry is another full route of about 1 h 40 min on this machine, because the router cannot start from the previous attempt's wires.
+- The repair itself stopped at -7.6 ps on its estimates, short of the 20 ps margin that it aims at, so on its own estimate the stage would not have closed setup.
+
+The next attempt takes fewer wires off: only the nets whose pins changed or moved, with the retry taking the wires off every net within a few microns of each pin that loses its access, and the repair aimed at the resamplers' strip before the route, where the global-route stage fills it.
+
+Banned cells before the kit update
+----------------------------------
+
+``make eco-case-closed`` runs our ECO check on the sixth pass's final database, which must fail on its banned cells::
+
+    ECO CHECK FAIL banned cells: 35375 instances of 65 banned masters: 65 (XNOR2xp5_ASAP7_75t_SL 15932 (_141056_), XOR2xp5_ASAP7_75t_SL 4958 (_141092_), NOR2xp33_ASAP7_75t_SL 2878 (_141754_), ...)
+    ECO CHECK PASS macros: 20 macros at their places and orientations
+    ECO CHECK PASS transit stages: 385 west, 385 centre, 385 out registers with their masters and places
+
+Counted from the final netlist against ``build/eco/banned_cells.txt``, 1,722 of them are AOI or OAI cells with a three-input group and 33,653 are other SLVT cells below x1 (the fourth pass had 1,638 and 32,107). The kit-update ECO has not been run on this database.

@@ -24,7 +24,7 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 | Static IR drop, VDD and VSS | at most 3% per rail | 1.97% and 1.84% at 252.8 mW | 1.97% and 1.84% at 251.0 mW | ir |
 | Clock port skew, clock slew | sign-off bars | 32.4 ps against 45.5 ps, none over; 24.2 ps against 60 ps at the typical corner | 61.2 ps at 59 port registers; 134.4 ps at 82 pins | clocks |
 | Slew and capacitance | Liberty and SDC limits | 9 pins over in slew at the slow corner (up to 372 ps against 320 ps); none in capacitance | pass | electrical |
-| Banned cells of the kit update | none after the ECO | not counted on this pass (fourth pass: 1,638 AOI/OAI with a three-input group, 32,107 SLVT below x1) | 0 | `make eco-check` |
+| Banned cells of the kit update | none after the ECO | 35,375 of 65 masters: 1,722 AOI/OAI with a three-input group, 33,653 SLVT below x1 (fourth pass: 1,638 and 32,107) | 0 | `make eco-check` |
 | Macros and transit stages unchanged by the ECO | unchanged | | unchanged | `make eco-check`, frozen |
 | SLVT share | at most 35% of cells | 24.8% of 183,539 cells | 5.7% of 183,496 cells | `make check-layout` |
 | Clock insertion delay, slow corner | at most 450 ps | 392.0 ps | 526.0 ps (over) | `make check-layout` |
@@ -41,7 +41,7 @@ The design is not signed off. Each open item stands with its figure in `signoff/
 
 The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) was the routed database before the sixth. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree was built by the tree stage with gate clones, and the global-route stage of commit beab3bb on it ended at -211.8 ps, because each route after a repair took back 140 to 250 ps of what the repair had gained, and weak cells drove nets that had grown since the stage's only electrical repair (`runs/pass_5.rst`). Its detailed route was stopped after 15 minutes, since timing was not nearly met.
 
-The sixth pass (`runs/pass_6.rst`) is built from synthesis with `A2O1A1Ixp33_ASAP7_75t_*` on the dont-use list (see Routing below). Its global-route stage (commit d2af8aa) assigns layers with wire resistance in view, opens every round with an electrical repair and repairs setup with 30 ps of margin. Its first route read -97.4 ps (TNS -25.2 ns), against -238.8 ps without resistance-aware layers on the same tree, and the route after its first round read -16.2 ps (TNS -0.24 ns) and +7.2 ps of hold with no overflow. Its second round ended at -8.6 ps (TNS -31.1 ps) and +4.4 ps of hold after the last route, and its tree read 64.2 ps of spread at the slow corner and 37.5 ps at the fast one, 420.1 ps of latest arrival and 47.6 ps of worst clock-pin slew, all on global-route parasitics. This pass was then routed in detail with no violation and no antenna net, in 17 router passes and 4 hours at 14 threads, the last ones spent on a strip between the centre transit fence and the FIFO macros that the repair rounds filled to 93% (`runs/pass_6.rst`). On its extracted wires it reads -45.3 ps of setup (TNS -2.07 ns, every one of the worst endpoints in the resamplers) and +5.1 ps of hold in functional mode, against -391.0 ps and -43.6 ps for the fourth pass, and +746.5 ps and +11.9 ps in shift mode. Its layout check reads 392.0 ps of latest arrival and 67.5 ps (slow) and 39.2 ps (fast) of skew, so only the slow corner's 60 ps bar is missed, and every chain shifts. The layout picture above is this pass's. A full sign-off run on it ends `SIGNOFF FAIL` with setup (-43.6 ps at 140 endpoints, TNS -1.48 ns) and slew (9 pins at the slow corner) open and every other group passing, the clocks and routing groups among them (`runs/signoff_4.rst`). The timing ECO stage (`make route-eco`, repairing setup to 20 ps of margin) reached -7.6 ps on its estimates beside that run, and its detailed route was then ended by the out-of-memory killer, since the two runs together needed more than the machine has. Run again alone, it repaired to the same -7.6 ps, and its detailed route stopped in its third pass with DRT-1231 on a pin that the router had lost, so its retry was routing the block again from the first pass at this commit (`runs/pass_6.rst`).
+The sixth pass (`runs/pass_6.rst`) is built from synthesis with `A2O1A1Ixp33_ASAP7_75t_*` on the dont-use list (see Routing below). Its global-route stage (commit d2af8aa) assigns layers with wire resistance in view, opens every round with an electrical repair and repairs setup with 30 ps of margin. Its first route read -97.4 ps (TNS -25.2 ns), against -238.8 ps without resistance-aware layers on the same tree, and the route after its first round read -16.2 ps (TNS -0.24 ns) and +7.2 ps of hold with no overflow. Its second round ended at -8.6 ps (TNS -31.1 ps) and +4.4 ps of hold after the last route, and its tree read 64.2 ps of spread at the slow corner and 37.5 ps at the fast one, 420.1 ps of latest arrival and 47.6 ps of worst clock-pin slew, all on global-route parasitics. This pass was then routed in detail with no violation and no antenna net, in 17 router passes and 4 hours at 14 threads, the last ones spent on a strip between the centre transit fence and the FIFO macros that the repair rounds filled to 93% (`runs/pass_6.rst`). On its extracted wires it reads -45.3 ps of setup (TNS -2.07 ns, every one of the worst endpoints in the resamplers) and +5.1 ps of hold in functional mode, against -391.0 ps and -43.6 ps for the fourth pass, and +746.5 ps and +11.9 ps in shift mode. Its layout check reads 392.0 ps of latest arrival and 67.5 ps (slow) and 39.2 ps (fast) of skew, so only the slow corner's 60 ps bar is missed, and every chain shifts. The layout picture above is this pass's. A full sign-off run on it ends `SIGNOFF FAIL` with setup (-43.6 ps at 140 endpoints, TNS -1.48 ns) and slew (9 pins at the slow corner) open and every other group passing, the clocks and routing groups among them (`runs/signoff_4.rst`). The timing ECO stage (`make route-eco`, repairing setup to 20 ps of margin) reached -7.6 ps on its estimates beside that run, and its detailed route was then ended by the out-of-memory killer, since the two runs together needed more than the machine has. Run again alone, it repaired to the same -7.6 ps, and its detailed route, which takes the wires off every neighbour of a changed cell, stopped in its third pass with DRT-1231 on pins that the router had lost, twice, each retry routing the block again from the first pass. It wrote no database, so the sixth pass's final database is still the one finished from the detailed route (`runs/pass_6.rst`).
 
 The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). The tree stage now clones each clock gate for every 40 um group of its registers and repairs the clones' enables (`runs/cts_5.rst`). On the fifth pass's probe placement, at a first global route, that tree read 96.4 ps of spread at the slow corner and 66.0 ps at the fast one, against 108.9 and 88.2 ps for the stage's previous tree, with the worst clock-pin slew at 75.5 ps against 181.4 ps and total negative slack at -50.8 ns against -105.2 ns. On the sixth pass, at the end of its global-route stage, the tree reads 64.2 ps and 37.5 ps of spread against the specification's 60 and 40 ps, with no clock pin over 80 ps of slew at the slow corner (`runs/pass_6.rst`). Routed in detail, it reads 67.5 ps (slow) and 39.2 ps (fast) of skew and 392.0 ps of latest arrival in our layout check, and sign-off's clocks group passes, with port registers at most 32.4 ps from the mean and 24.2 ps of clock slew at the typical corner (`runs/signoff_4.rst`).
 
@@ -70,7 +70,7 @@ Closed:
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
-- Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) has not yet routed its changes on the full block.
+- Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block (DRT-1231 twice, `runs/pass_6.rst`).
 - Clock tree: 67.5 ps of skew at the slow corner on the sixth pass's routed tree, against the specification's 60 ps (our layout check). Where the fourth pass's spread came from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed in `runs/cts_5.rst`.
 - Electrical: 9 pins over the slew limit at the slow corner on the sixth pass, up to 371.5 ps against 320 ps.
 - Detailed routing peaks at 47.8 GB resident with 9 to 23 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard. It took 1 h 45 min to 2 h 15 min on the fourth pass and 4 h on the sixth, whose last passes worked on the crowded strip above the centre transit fence.
