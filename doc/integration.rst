@@ -3,7 +3,7 @@ Integration notes
 
 ``rxfe`` is hardened flat in the ASAP7 kit and handed to the chip as a hard macro with its own clock trees, power grid and scan chains. The top places it, connects its 999 signal pins and its M9 supply straps, balances its two clocks and times its ports with the Liberty model. The behaviour at the ports is given in :doc:`interface` and the design in :doc:`specification`.
 
-Measured figures come from the fourth pass, on the synthesis that keeps every flip-flop and the denser grid. Its database went through a full sign-off run, Sign-off 3 (``runs/signoff_3.rst``, checkout of commit 60d4455), and ``make views FINAL_SOURCE=6_route`` wrote its views from the same database (kept in ``build/pass4/views/``). The SRAM macros have typical views only, so every figure that rests on their timing or power is an estimate (:doc:`specification`, Memories). That holds for the slow and fast models, the power and the IR drop below. Where the first pass is given for comparison, it is Sign-off 1 (``runs/signoff_1.rst``, commit bc1fef3).
+Measured figures come from the sixth pass, finished from its detailed route. Its database went through a full sign-off run, Sign-off 4 (``runs/signoff_4.rst``, checkout of commit 0b6a8cb), and ``make views FINAL_SOURCE=6_route`` wrote its views from the same database. The sixth pass misses setup by 43.6 ps at the slow corner, so these views are not a closed hand-off. Where the fourth pass is given for comparison, it is Sign-off 3 (``runs/signoff_3.rst``, checkout of commit 60d4455). The SRAM macros have typical views only, so every figure that rests on their timing or power is an estimate (:doc:`specification`, Memories). That holds for the slow and fast models, the power and the IR drop below. Where the first pass is given for comparison, it is Sign-off 1 (``runs/signoff_1.rst``, commit bc1fef3).
 
 Outline
 -------
@@ -33,7 +33,7 @@ The block is placed unrotated (R0). Its pins follow the kit's preferred directio
 Pins
 ----
 
-``flow/floorplan.tcl`` puts every pin on a track of its own (0.048 um pitch), spread evenly over the stretch of edge that its group owns, as a 0.024 x 0.192 um shape at the die edge. The places follow from the outline alone, so they are the same in every pass. Each bus runs in ascending bit order from the south or west end. The tables give every bus as one row, with the centres of its first and last pin measured from the die's south-west corner, in the order of the pin file. The fourth pass's pin file gives every place as the first pass's did. The full list, one pin a line with edge, position and layer, is ``build/rxfe/views/rxfe_pins.txt``, written by ``make views``.
+``flow/floorplan.tcl`` puts every pin on a track of its own (0.048 um pitch), spread evenly over the stretch of edge that its group owns, as a 0.024 x 0.192 um shape at the die edge. The places follow from the outline alone, so they are the same in every pass. Each bus runs in ascending bit order from the south or west end. The tables give every bus as one row, with the centres of its first and last pin measured from the die's south-west corner, in the order of the pin file. The sixth pass's pin file and LEF are the fourth pass's byte for byte, and the fourth pass's pin file gives every place as the first pass's did. The full list, one pin a line with edge, position and layer, is ``build/rxfe/views/rxfe_pins.txt``, written by ``make views``.
 
 .. list-table:: West edge, M4, from south to north (492 pins)
    :header-rows: 1
@@ -218,16 +218,16 @@ Clocks
      - 909 ps (1.1 GHz)
      - 10 ns
      - everything but the ring node and the ring half of the crossing
-     - 23.8 to 24.3 fF
+     - 23.5 to 23.9 fF
    * - ``ring_clk``
      - 5.0 ns (200 MHz)
      - 10 ns
      - the ring node and the ring half of the crossing
-     - 5.6 to 6.1 fF
+     - 5.5 to 5.9 fF
 
 The two clocks are asynchronous and need no phase relation. Inside the block they meet only at Gray-coded FIFO pointers, FIFO words read under a synchronized pointer and the reset synchronizers, and each of those paths is bounded to one core period. The SDCs take 30 ps of setup and 8 ps of hold uncertainty and 5% OCV, with 10% on the macros because their views are typical only.
 
-Each clock drives one register tree from its pin on the west edge. The timing model states the tree as a clock-tree path on each clock pin, the earliest and the latest arrival at the block's clock sinks. The figures below are rise and fall, in ps, from the fourth pass's views. The pin capacitance above comes from the same models, over the three corners.
+Each clock drives one register tree from its pin on the west edge. The timing model states the tree as a clock-tree path on each clock pin, the earliest and the latest arrival at the block's clock sinks. The figures below are rise and fall, in ps, from the sixth pass's views. The pin capacitance above comes from the same models, over the three corners.
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +238,24 @@ Each clock drives one register tree from its pin on the west edge. The timing mo
      - ``ring_clk`` min
      - ``ring_clk`` max
    * - slow (``rxfe_slow.lib``, 0.63 V, 100 C)
-     - 319.0, 342.4
-     - 494.7, 534.0
-     - 156.2, 173.6
-     - 179.6, 194.1
+     - 281.9, 305.6
+     - 363.1, 392.6
+     - 155.4, 171.5
+     - 186.4, 203.0
    * - typical (``rxfe_typical.lib``, 0.70 V, 25 C)
-     - 242.8, 258.0
-     - 390.2, 422.7
-     - 115.3, 121.4
-     - 131.9, 137.5
+     - 216.1, 229.1
+     - 274.8, 291.2
+     - 114.4, 120.5
+     - 136.9, 147.2
    * - fast (``rxfe_fast.lib``, 0.77 V, 0 C)
-     - 198.5, 209.3
-     - 329.4, 357.1
-     - 91.9, 93.6
-     - 105.2, 107.9
+     - 177.6, 185.7
+     - 223.5, 233.6
+     - 91.3, 92.9
+     - 112.9, 117.5
 
-Our layout check read at most 518.3 ps of insertion at the slow corner over every register and macro clock pin, against a bar of 450 ps (Sign-off 3, Our own checks). The tree is still over its bar, and the model's latest ``core_clk`` arrivals above are over it as well.
+Our layout check read at most 392.0 ps of insertion at the slow corner over every register and macro clock pin, against a bar of 450 ps, and 67.5 ps of skew against the specification's 60 ps (Sign-off 4, Results). The fourth pass's tree read 518.3 ps and 162.1 ps, and its model's latest ``core_clk`` arrivals were up to 534.0 ps, so a top balanced to the fourth pass's views must be balanced again.
 
-The top balances each clock pin of the block as a sink that is early by the block's insertion delay, so that the block's registers are clocked together with the top's own. OpenROAD's ``clock_tree_synthesis`` takes that delay from the model's clock-tree path unless ``-no_insertion_delay`` is given. The model's port arcs are taken at the clock pin, so the top's timing with the model holds whatever its tree was balanced to. This is also why the input hold arcs are large (up to 316.1 ps at the slow corner, on ``dem0_ready``). They are met once the pin is clocked early by the insertion delay.
+The top balances each clock pin of the block as a sink that is early by the block's insertion delay, so that the block's registers are clocked together with the top's own. OpenROAD's ``clock_tree_synthesis`` takes that delay from the model's clock-tree path unless ``-no_insertion_delay`` is given. The model's port arcs are taken at the clock pin, so the top's timing with the model holds whatever its tree was balanced to. This is also why the input hold arcs are large (up to 234.9 ps at the slow corner, on ``adc0_valid``). They are met once the pin is clocked early by the insertion delay.
 
 Port budgets
 ------------
@@ -296,11 +296,11 @@ Every port budget is measured from the mean clock arrival at the block's registe
      - 2500 in and out
      - 2500
 
-The requirements are the locked sign-off limits (``signoff/rxfe.limits.toml``), and every budget in the fourth pass's ``rxfe.sdc`` equals its requirement. In functional mode the scan ports have 300 ps on ``core_clk`` for chains 0 to 14 and 2.5 ns on ``ring_clk`` for chain 15. In scan shift both clocks run at 10 ns, the scan ports have 3 ns and the other budgets stay as above.
+The requirements are the locked sign-off limits (``signoff/rxfe.limits.toml``), and every budget in the sixth pass's ``rxfe.sdc`` equals its requirement. In functional mode the scan ports have 300 ps on ``core_clk`` for chains 0 to 14 and 2.5 ns on ``ring_clk`` for chain 15. In scan shift both clocks run at 10 ns, the scan ports have 3 ns and the other budgets stay as above.
 
 The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF on every output. The timing views leave the driving cell out, because the model would otherwise count the clock pin's driving cell (25 ps) into every arc and hide hold at the top. The top's own drivers and loads are then timed as they are.
 
-The budgets hold as they stand when the block's mean register arrival meets the clock at the top's registers. Sign-off holds every port register near the mean so that they do. In the fourth pass 59 of 1,936 port registers, the output streams' registers, sat up to 61.0 ps from the mean at the slow corner against a bar of 45.5 ps, which is still open (Sign-off 3, Verdict).
+The budgets hold as they stand when the block's mean register arrival meets the clock at the top's registers. Sign-off holds every port register near the mean so that they do. In the sixth pass every port register sat within 32.4 ps of the mean at the slow corner, against a bar of 45.5 ps (Sign-off 4, Results). In the fourth pass 59 of them had been up to 61.0 ps away.
 
 Resets and modes
 ----------------
@@ -337,19 +337,19 @@ Transit stages
 
 The transmit bus (``transit_in_valid`` and 384 data bits) crosses the block in exactly three ``core_clk`` cycles. ``transit_out_*`` equals ``transit_in_*`` as sampled three edges earlier, in every cycle, in and out of reset. The three stages of 385 registers have no reset and no clock gate, so the outputs are unknown until three edges after the inputs are first known.
 
-The stages stand in 16 um wide fences in the transit band (core y 99.84 to 119.84 um), at the west edge, the centre and the east edge (core x 0, 127.43 and 254.86 um), so each hop spans about half the block. In the fourth pass they stood 128.62 and 126.80 um apart (Sign-off 3, Our own checks). The input and output pins sit at the same heights on the west and east edges, so the top runs the bus straight through, with 365 ps of the cycle on each side. The kit-update ECO keeps the stages' cells and places.
+The stages stand in 16 um wide fences in the transit band (core y 99.84 to 119.84 um), at the west edge, the centre and the east edge (core x 0, 127.43 and 254.86 um), so each hop spans about half the block. In the sixth pass they stood 128.88 and 126.29 um apart (Sign-off 4). The input and output pins sit at the same heights on the west and east edges, so the top runs the bus straight through, with 365 ps of the cycle on each side. The kit-update ECO keeps the stages' cells and places.
 
 Power
 -----
 
-VDD and VSS come in as straps on M9, 1.6 um wide, running from south to north over the core (y 2.151 to 171.459 um). In the fourth pass's LEF there are 25 of each at a pitch of 10.8 um, VDD from x = 8.96 um and VSS from x = 5.36 um. The first pass had 13 of each at twice that pitch, so the top takes the strap positions from the LEF of the pass that it uses.
+VDD and VSS come in as straps on M9, 1.6 um wide, running from south to north over the core (y 2.151 to 171.459 um). In the sixth pass's LEF, as in the fourth's, there are 25 of each at a pitch of 10.8 um, VDD from x = 8.96 um and VSS from x = 5.36 um. The first pass had 13 of each at twice that pitch, so the top takes the strap positions from the LEF of the pass that it uses.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Use
-     - Pitch in the fourth pass (um)
+     - Pitch in the fourth and sixth passes (um)
      - Pitch in the first pass (um)
    * - M1, M2
      - rails along the rows
@@ -389,8 +389,12 @@ The IR-drop budget of 3% per rail (``signoff/rxfe.limits.toml``) covers the whol
      - 1.97% (13.8 mV)
      - 1.84% (12.9 mV)
      - Sign-off 3, Verdict
+   * - sixth pass, present grid, at 252.8 mW
+     - 1.97% (13.8 mV)
+     - 1.84% (12.9 mV)
+     - Sign-off 4, Results
 
-The first pass alone was over the whole budget and left the top nothing. The fourth pass leaves the top 1.03% on VDD and 1.16% on VSS. Its worst drop on both rails is at a history macro of lane 1's halfband (``lane1.halfband.g_history[1].history.memory``, at 215.2, 57.1 um). The workload draws 250.7 mW, nearly twice the 130 mW that the grid was first sized for, and the top's supply must carry that. The macros' power is only what their typical views and the limits file state, so the power and the drop are estimates.
+The first pass alone was over the whole budget and left the top nothing. The fourth and sixth passes leave the top 1.03% on VDD and 1.16% on VSS. In both the worst drop on both rails is at a history macro of lane 1's halfband (``lane1.halfband.g_history[1].history.memory``, at 215.2, 57.1 um). The workload draws 252.8 mW in the sixth pass, nearly twice the 130 mW that the grid was first sized for, and the top's supply must carry that. The macros' power is only what their typical views and the limits file state, so the power and the drop are estimates.
 
 Kit-update ECO
 --------------
@@ -415,7 +419,7 @@ After first closure a kit release bans two classes of cells and raises wire capa
 
 The ECO's views replace the closed block's views one for one. The LEF, the pin order and the outline are the same, so the top's floorplan, pins and routes stand. The netlist, the Liberty and the SPEF change. The raised capacitance slows the clock wires as well as the logic, so the top times again with the new models and balances to their clock-tree paths.
 
-The ECO has been run to its end once, on the fourth pass's database, which is not closed (ECO 4, ``runs/eco_4.rst``). Its detailed route ended with no violation and no antenna net, our ECO check found no banned instance and every macro and transit stage register in place, and ``make eco-views`` wrote its views. Against the fourth pass, our layout check read the insertion delay at the slow corner 7.7 ps later (526.0 against 518.3 ps) and the skew 1.1 ps wider (163.2 against 162.1 ps), so the top's balance moves little. Setup on the raised wires read -505.1 ps at the slow corner, so these views show the ECO's effect and are not a closed hand-off.
+The ECO has been run to its end once, on the fourth pass's database, which is not closed (ECO 4, ``runs/eco_4.rst``). Its detailed route ended with no violation and no antenna net, our ECO check found no banned instance and every macro and transit stage register in place, and ``make eco-views`` wrote its views. Against the fourth pass, our layout check read the insertion delay at the slow corner 7.7 ps later (526.0 against 518.3 ps) and the skew 1.1 ps wider (163.2 against 162.1 ps), so the top's balance moves little. Setup on the raised wires read -505.1 ps at the slow corner, so these views show the ECO's effect and are not a closed hand-off. The ECO has not yet been run on the sixth pass's database, which holds 35,375 banned instances (``runs/pass_6.rst``, Banned cells before the kit update).
 
 Building and checking the views
 -------------------------------
@@ -450,10 +454,10 @@ Every view is written from the final database in ``build/rxfe/``, and the ECO's 
      - ``build/rxfe_eco/views/``, the same files as ``make views``
      - as ``make views``
 
-``make final`` finishes from the timing ECO's database (``6_2_route_eco``) by default, and ``make final FINAL_SOURCE=6_route`` finishes from the detailed route, as the first and fourth passes did. ``rxfe.v`` is the final netlist and the GDS stays in ``build/rxfe/6_final.gds``. ``rxfe.sdc`` is the functional SDC as timed on the final layout. ``rxfe_views.sdc`` is the same with the interface SDC inlined and ``set_driving_cell`` left out, and the Liberty files are written from it.
+``make final`` finishes from the timing ECO's database (``6_2_route_eco``) by default, and ``make final FINAL_SOURCE=6_route`` finishes from the detailed route, as the first, fourth and sixth passes did. ``rxfe.v`` is the final netlist and the GDS stays in ``build/rxfe/6_final.gds``. ``rxfe.sdc`` is the functional SDC as timed on the final layout. ``rxfe_views.sdc`` is the same with the interface SDC inlined and ``set_driving_cell`` left out, and the Liberty files are written from it.
 
-``make views`` writes the LEF, netlist, SDC and pin file in one OpenROAD session and each corner's Liberty and SPEF in a session of its own. With several corners in one session every view got the slow clock-to-output, which hid hold at the top. The kit has one set of extraction rules, so the three SPEF files hold the same extraction. Each corner's checks report must agree with final timing. In the fourth pass the slow model's worst ``core_clk`` setup path read -390.97 ps and the fast model's worst hold -43.61 ps, as final timing did (-391.0 ps and -43.6 ps, Sign-off 3, Detailed route and finishing).
+``make views`` writes the LEF, netlist, SDC and pin file in one OpenROAD session and each corner's Liberty and SPEF in a session of its own. With several corners in one session every view got the slow clock-to-output, which hid hold at the top. The kit has one set of extraction rules, so the three SPEF files hold the same extraction. Each corner's checks report must agree with final timing. In the fourth pass the slow model's worst ``core_clk`` setup path read -390.97 ps and the fast model's worst hold -43.61 ps, as final timing did (-391.0 ps and -43.6 ps, Sign-off 3, Detailed route and finishing). In the sixth pass the slow model's worst setup path read -45.32 ps, as final timing did (-45.3 ps), and the fast model's worst hold +6.53 ps on the same path as final timing's +5.1 ps (``lane1.mixer.ring_freq[185]``), so the two differ by 1.4 ps there. The cause of that difference has not been looked into.
 
 ``make eco-views`` runs the same sessions on the ECO's final files. The SDC is timed on the SPEF that the ECO's finishing extracted with the raised rules (``build/eco/rcx_patterns_raised.rules``), and each corner's session extracts again with those rules, so the ECO's SPEF and Liberty files carry the raised wire capacitance. A corner's session stops if its rules file is missing.
 
-Sign-off checks the GDS, the database, the netlist and the parasitics that the views are written from. The views themselves have not yet been read by a top level, neither the first pass's (Sign-off 1, Not run) nor the fourth pass's.
+Sign-off checks the GDS, the database, the netlist and the parasitics that the views are written from. The views themselves have not yet been read by a top level, not the first pass's (Sign-off 1, Not run), the fourth's or the sixth's.

@@ -260,3 +260,13 @@ Banned cells before the kit update
     ECO CHECK PASS transit stages: 385 west, 385 centre, 385 out registers with their masters and places
 
 Counted from the final netlist against ``build/eco/banned_cells.txt``, 1,722 of them are AOI or OAI cells with a three-input group and 33,653 are other SLVT cells below x1 (the fourth pass had 1,638 and 32,107). The kit-update ECO has not been run on this database.
+
+Hand-off views
+--------------
+
+``make views FINAL_SOURCE=6_route`` wrote the views of this database in 20 minutes, one session for the LEF, netlist, SDC and pin file and one for each corner. The LEF and the pin file are the fourth pass's byte for byte. Each corner's checks report against final timing::
+
+    slow   max_delay/setup group core_clk  lane0.resampler.farrow.rate[37]$_SDFFE_PN0P_/D  -45.32 (VIOLATED)   final timing -45.3 ps
+    fast   min_delay/hold group core_clk   lane1.mixer.ring_freq[185]$_DFFE_PP_/D           6.53 (MET)        final timing +5.1 ps
+
+The fast model's hold reads 1.4 ps better than final timing on the same path, which has not been explained. The clock-tree paths of the slow model are 281.9 to 305.6 ps (earliest) and 363.1 to 392.6 ps (latest) on ``core_clk``, against 319.0 to 534.0 ps in the fourth pass's model.

@@ -63,7 +63,7 @@ Closed:
 - our own floorplan, grid, scan (16 chains), placement, clock tree, global route, detailed route and finishing stages, run on the full block to GDS, the sixth pass the latest
 - detailed route of the sixth pass with no violation and no antenna net, and no marker in sign-off's routing group
 - clock tree of the sixth pass: 392.0 ps of latest arrival, 39.2 ps of skew at the fast corner, port registers and clock slew within sign-off's bars
-- hand-off views (`make views`) of the fourth pass's database: LEF, Liberty for the slow, typical and fast corners each in its own session, netlist, SPEF, SDC and pin order, and integration notes (`doc/integration.rst`) whose figures are read from those views and the fourth pass's sign-off run
+- hand-off views (`make views FINAL_SOURCE=6_route`) of the sixth pass's database: LEF, Liberty for the slow, typical and fast corners each in its own session, netlist, SPEF, SDC and pin order, and integration notes (`doc/integration.rst`) whose figures are read from those views and the sixth pass's sign-off run; the database misses setup, so they are not a closed hand-off
 - sign-off groups that pass on the sixth pass: lock, size, design, bench, structure, coverage, equivalence, grid, placement, rtl, mutants, gate-level simulation, macros, power, LVS, crossings, DRC, parasitics, corners, exceptions, constrained, SDC and goals, and every check of routing and clocks (`runs/signoff_4.rst`)
 - kit-update scripts: the banned cells (101 masters) and the raised extraction rules and layer RC, derived from the installed kit at build time, each failing on its bad inputs in CI
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
