@@ -242,6 +242,8 @@ The retry (``flow/route_retry.tcl``) took the wires off that flop's four nets an
 
 The second attempt read 14,978 violations after its second pass, twice the first attempt's, and stopped in its third pass with DRT-1231 on three more flop pins that repair had not touched (``lane1.halfband.hb2.g_bank[0].word[26]/D``, ``lane1.output_stage.stream.dem_i[9]/SI`` and ``lane1.halfband.g_pending[1].sample[22]/SE``), all in lane 1. The third and last attempt was stopped in its first pass, 4 h 30 min after the stage began, since the first two had each lost pins in the same pass and the stage could not have ended within the time left for its finishing and sign-off. No ``6_2_route_eco.odb`` was written, so the sixth pass's final database stays the one finished from the detailed route.
 
+The four flops whose pins were lost are all ``SDFHx1_ASAP7_75t_L`` cells of lane 1, at (195.4, 124.2), (164.4, 59.1), (200.1, 170.9) and (252.3, 49.1) um in the routed database, so they are spread over the lane and none of them is in the crowded strip. Repair had not touched them, and the block's own detailed route, which starts with no wires, has never stopped with DRT-1231. The cause inside the router has not been found.
+
 What this shows about the stage:
 
 - Taking the wires off 14,741 neighbour nets to head off DRT-1231 makes the router's first passes as long as a full route (40 to 48 thousand violations), and DRT-1231 still came, on pins of untouched flops in its third pass.
