@@ -41,9 +41,9 @@ The design is not signed off. Each open item stands with its figure in `signoff/
 
 The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) was the routed database before the sixth. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree was built by the tree stage with gate clones, and the global-route stage of commit beab3bb on it ended at -211.8 ps, because each route after a repair took back 140 to 250 ps of what the repair had gained, and weak cells drove nets that had grown since the stage's only electrical repair (`runs/pass_5.rst`). Its detailed route was stopped after 15 minutes, since timing was not nearly met.
 
-The sixth pass (`runs/pass_6.rst`) is built from synthesis with `A2O1A1Ixp33_ASAP7_75t_*` on the dont-use list (see Routing below). Its global-route stage (commit d2af8aa) assigns layers with wire resistance in view, opens every round with an electrical repair and repairs setup with 30 ps of margin. Its first route read -97.4 ps (TNS -25.2 ns), against -238.8 ps without resistance-aware layers on the same tree, and the route after its first round read -16.2 ps (TNS -0.24 ns) and +7.2 ps of hold with no overflow. Its second round ended at -8.6 ps (TNS -31.1 ps) and +4.4 ps of hold after the last route, and its tree read 64.2 ps of spread at the slow corner and 37.5 ps at the fast one, 420.1 ps of latest arrival and 47.6 ps of worst clock-pin slew, all on global-route parasitics. This pass was then routed in detail with no violation and no antenna net, in 17 router passes and 4 hours at 14 threads, the last ones spent on a strip between the centre transit fence and the FIFO macros that the repair rounds filled to 93% (`runs/pass_6.rst`). On its extracted wires it reads -45.3 ps of setup (TNS -2.07 ns, every one of the worst endpoints in the resamplers) and +5.1 ps of hold in functional mode, against -391.0 ps and -43.6 ps for the fourth pass, and +746.5 ps and +11.9 ps in shift mode. Its layout check reads 392.0 ps of latest arrival and 67.5 ps (slow) and 39.2 ps (fast) of skew, so only the slow corner's 60 ps bar is missed, and every chain shifts. The layout picture above is this pass's. A full sign-off run on it ends `SIGNOFF FAIL` with setup (-43.6 ps at 140 endpoints, TNS -1.48 ns) and slew (9 pins at the slow corner) open and every other group passing, the clocks and routing groups among them (`runs/signoff_4.rst`). The timing ECO stage (`make route-eco`, repairing setup to 20 ps of margin) reached -7.6 ps on its estimates beside that run, and its detailed route was then ended by the out-of-memory killer, since the two runs together needed more than the machine has. Run again alone, it repaired to the same -7.6 ps, and its detailed route, which takes the wires off every neighbour of a changed cell, stopped in its third pass with DRT-1231 on pins that the router had lost, twice, each retry routing the block again from the first pass. It wrote no database, so the sixth pass's final database is still the one finished from the detailed route (`runs/pass_6.rst`).
+The sixth pass (`runs/pass_6.rst`) is built from synthesis with `A2O1A1Ixp33_ASAP7_75t_*` on the dont-use list, because the router left M1 spacing markers inside that cell in the fourth pass and its ECO (`runs/dont_use.rst`). Its global-route stage (commit d2af8aa) assigns layers with wire resistance in view, opens every round with an electrical repair and repairs setup with 30 ps of margin. Its first route read -97.4 ps (TNS -25.2 ns), against -238.8 ps without resistance-aware layers on the same tree, and the route after its first round read -16.2 ps (TNS -0.24 ns) and +7.2 ps of hold with no overflow. Its second round ended at -8.6 ps (TNS -31.1 ps) and +4.4 ps of hold after the last route, and its tree read 64.2 ps of spread at the slow corner and 37.5 ps at the fast one, 420.1 ps of latest arrival and 47.6 ps of worst clock-pin slew, all on global-route parasitics. This pass was then routed in detail with no violation and no antenna net, in 17 router passes and 4 hours at 14 threads, the last ones spent on a strip between the centre transit fence and the FIFO macros that the repair rounds filled to 93% (`runs/pass_6.rst`). On its extracted wires it reads -45.3 ps of setup (TNS -2.07 ns, every one of the worst endpoints in the resamplers) and +5.1 ps of hold in functional mode, against -391.0 ps and -43.6 ps for the fourth pass, and +746.5 ps and +11.9 ps in shift mode. Its layout check reads 392.0 ps of latest arrival and 67.5 ps (slow) and 39.2 ps (fast) of skew, so only the slow corner's 60 ps bar is missed, and every chain shifts. The layout picture above is this pass's. A full sign-off run on it ends `SIGNOFF FAIL` with setup (-43.6 ps at 140 endpoints, TNS -1.48 ns) and slew (9 pins at the slow corner) open and every other group passing, the clocks and routing groups among them (`runs/signoff_4.rst`). The timing ECO stage (`make route-eco`, repairing setup to 20 ps of margin) reached -7.6 ps on its estimates beside that run, and its detailed route was then ended by the out-of-memory killer, since the two runs together needed more than the machine has. Run again alone, it repaired to the same -7.6 ps, and its detailed route, which takes the wires off every neighbour of a changed cell, stopped in its third pass with DRT-1231 on pins that the router had lost, twice, each retry routing the block again from the first pass. It wrote no database, so the sixth pass's final database is still the one finished from the detailed route (`runs/pass_6.rst`).
 
-The clock tree is the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). The tree stage now clones each clock gate for every 40 um group of its registers and repairs the clones' enables (`runs/cts_5.rst`). On the fifth pass's probe placement, at a first global route, that tree read 96.4 ps of spread at the slow corner and 66.0 ps at the fast one, against 108.9 and 88.2 ps for the stage's previous tree, with the worst clock-pin slew at 75.5 ps against 181.4 ps and total negative slack at -50.8 ns against -105.2 ns. On the sixth pass, at the end of its global-route stage, the tree reads 64.2 ps and 37.5 ps of spread against the specification's 60 and 40 ps, with no clock pin over 80 ps of slew at the slow corner (`runs/pass_6.rst`). Routed in detail, it reads 67.5 ps (slow) and 39.2 ps (fast) of skew and 392.0 ps of latest arrival in our layout check, and sign-off's clocks group passes, with port registers at most 32.4 ps from the mean and 24.2 ps of clock slew at the typical corner (`runs/signoff_4.rst`).
+The clock tree was the next cause. On the fourth pass's routed tree the 162.1 ps of skew is the bulk of the tree (92 ps between the 1st and 99th percentiles), and it comes from early gated branches, the register tree's wide lower levels, a few long gate-tree nets that the router took round the centre, and the register block's gated words, whose registers lie up to 110 um apart (`runs/cts_4.rst`). The tree stage now clones each clock gate for every 40 um group of its registers and repairs the clones' enables (`runs/cts_5.rst`). On the fifth pass's probe placement, at a first global route, that tree read 96.4 ps of spread at the slow corner and 66.0 ps at the fast one, against 108.9 and 88.2 ps for the stage's previous tree, with the worst clock-pin slew at 75.5 ps against 181.4 ps and total negative slack at -50.8 ns against -105.2 ns. On the sixth pass, at the end of its global-route stage, the tree reads 64.2 ps and 37.5 ps of spread against the specification's 60 and 40 ps, with no clock pin over 80 ps of slew at the slow corner (`runs/pass_6.rst`). Routed in detail, it reads 67.5 ps (slow) and 39.2 ps (fast) of skew and 392.0 ps of latest arrival in our layout check, and sign-off's clocks group passes, with port registers at most 32.4 ps from the mean and 24.2 ps of clock slew at the typical corner (`runs/signoff_4.rst`).
 
 The kit-update ECO has run to its end on the fourth pass's database (`runs/eco_3.rst`, `runs/eco_4.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1), its detailed route from the guides of every net ended with no violation, and its own check, its failing cases and its views (`make eco-views`) ran on the result. Its sign-off run (`SIGNOFF FAIL`, 25 groups passed) reads -505.1 ps of setup and -16.6 ps of hold on the raised wires, since the database that it starts from is not closed, and its RTL comparison fails because the fourth pass's database predates the resampler's split sums in this checkout's RTL. The ECO's scan shift was not run, because the fourth pass's chain list is no longer in the build folder. A first attempt of the same route ended clean but lost its database, because the retry procedure passed the router's report path to OpenROAD's `tee` unsubstituted and then found no report. The procedure now builds that command as a list.
 
