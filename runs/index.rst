@@ -287,3 +287,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after 9 extra iterations
      - 0 (router and sign-off)
      - 183,539 cells
+   * - :doc:`pass_6`
+     - timing ECO stage on the sixth pass, alone: repair to -7.6 ps on estimates; its route lost pins (DRT-1231) in the third pass of two attempts, and a trial without the neighbours' rip-up lost the first attempt's pin again; no database
+     - -7.6 (repair estimate)
+     - -7.6
+     - +10.2 (estimate)
+     -
+     - 7,736 / 14,978 / 4,058 after the second router pass
+     -

@@ -244,6 +244,12 @@ The second attempt read 14,978 violations after its second pass, twice the first
 
 The four flops whose pins were lost are all ``SDFHx1_ASAP7_75t_L`` cells of lane 1, at (195.4, 124.2), (164.4, 59.1), (200.1, 170.9) and (252.3, 49.1) um in the routed database, so they are spread over the lane and none of them is in the crowded strip. Repair had not touched them, and the block's own detailed route, which starts with no wires, has never stopped with DRT-1231. The cause inside the router has not been found.
 
+A trial of the stage without the neighbours' rip-up (a scratch copy of ``flow/route_eco.tcl`` with that step left out, run alone at 14 threads in its own build folder from the same ``6_route.odb``) repeated the repair exactly and routed only the 1,502 changed nets. Its router read 10,316 violations after the first pass (27 minutes) and 4,058 after the second (34 minutes), against 40,617 and 7,736 with the rip-up, and then stopped 9 minutes into its third pass on the same pin as the stage's first attempt::
+
+    [ERROR DRT-1231] Pin lane1.resampler.farrow.component\[0\].d3_early\[3\]$_DFFE_PP_/SE does not have access point
+
+So the neighbours' rip-up neither causes nor prevents the lost pin, and without it the router's first two passes take a quarter of the violations and 70% of the time. The trial was stopped in its retry, since its finishing could not have ended within this run's time. It is not a change to the stage yet: the stage keeps the rip-up until a route without it has ended.
+
 What this shows about the stage:
 
 - Taking the wires off 14,741 neighbour nets to head off DRT-1231 makes the router's first passes as long as a full route (40 to 48 thousand violations), and DRT-1231 still came, on pins of untouched flops in its third pass.
