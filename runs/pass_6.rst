@@ -1,5 +1,5 @@
 Pass 6: A2O1A1Ixp33 barred, and a global-route stage that repairs after every route
-=================================================================================
+===================================================================================
 
 The sixth pass is built from synthesis with ``A2O1A1Ixp33_ASAP7_75t_*`` on the dont-use list (:doc:`dont_use`), and its global-route stage is changed for the two causes that :doc:`pass_5` found there.
 
