@@ -13,7 +13,7 @@ else
   mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 fi
 
-cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 [ -f "$cells" ] || { echo "FOURSTATE FAIL: missing $cells"; exit 1; }
 
 # Icarus reads too little SystemVerilog for the RTL, so Yosys elaborates it first. Its processes

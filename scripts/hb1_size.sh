@@ -14,7 +14,7 @@ sed -E "s/(localparam int HB1_TAPS = )[0-9]+;/\1$taps;/" rtl/rxfe_pkg.sv > "$out
 grep -q "HB1_TAPS = $taps;" "$out/rxfe_pkg.sv"
 files="$PWD/$out/rxfe_pkg.sv $(ls "$PWD"/rtl/*.sv | grep -v '/rxfe_pkg.sv$' | tr '\n' ' ')"
 
-make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/$out/orfs" \
+make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/$out/orfs" \
   VERILOG_FILES="$files" DONT_USE_CELLS="DFFHQx4_ASAP7_75t_* SDF* ICG*" NUM_CORES="$threads" \
   "$PWD/$out/orfs/results/asap7/rxfe/base/1_2_yosys.v" > "$out/synth.log" 2>&1
 cp "$out/orfs/results/asap7/rxfe/base/1_2_yosys.v" "$out/1_synth.v"
