@@ -14,7 +14,7 @@ GRT_INPUTS   := $(BUILD)/5_cts.odb flow/global_route.tcl flow/rxfe_tree.sdc flow
 GRT_SETTINGS := threads=$(BACKEND_THREADS)
 ROUTE_INPUTS := $(BUILD)/6_1_global_route.odb flow/route.tcl $(STAGE_TCL)
 ROUTE_SETTINGS := threads=$(ROUTE_THREADS)
-ROUTE_ECO_INPUTS := $(BUILD)/6_route.odb flow/route_eco.tcl flow/route_retry.tcl flow/rxfe_tree.sdc flow/rc_correlation.tcl $(STAGE_TCL)
+ROUTE_ECO_INPUTS := $(BUILD)/6_route.odb flow/route_eco_extract.tcl flow/route_eco.tcl flow/route_retry.tcl flow/rxfe_tree.sdc flow/rc_correlation.tcl $(STAGE_TCL)
 ROUTE_ECO_SETTINGS := threads=$(ROUTE_THREADS)
 # Finishing starts from the timing ECO's database. FINAL_SOURCE=6_route
 # finishes the detailed route as it is, for a pass whose ECO stage did not end.
@@ -57,8 +57,9 @@ $(BUILD)/6_1_global_route.odb: $(HASHES)/grt.sha
 $(BUILD)/6_route.odb: $(HASHES)/route.sha
 	set -o pipefail; $(call backend_openroad,$(ROUTE_THREADS)) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-# Timing ECO on the routed database: repair, then route the changed nets
+# Timing ECO on the routed database: extraction, repair, then route the changed nets
 $(BUILD)/6_2_route_eco.odb: $(HASHES)/route_eco.sha
+	set -o pipefail; $(call backend_openroad,$(BACKEND_THREADS)) flow/route_eco_extract.tcl 2>&1 | tee $(BUILD)/route_eco_extract.log
 	set -o pipefail; $(call backend_openroad,$(ROUTE_THREADS)) flow/route_eco.tcl 2>&1 | tee $(BUILD)/route_eco.log
 
 # Final layout, then timing in both modes

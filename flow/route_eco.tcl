@@ -14,6 +14,12 @@ set block [ord::get_db_block]
 if {![grt::have_routes]} {
   fail "6_route.odb holds no global routes"
 }
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  fail "6_route.odb holds no gcell grid"
+}
+set grid_x [$grid getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 
 proc run_step {name script} {
   if {[catch {uplevel 1 $script} message]} {
@@ -44,23 +50,15 @@ proc stage_timing {stage} {
 }
 
 # Parasitics of the routed wires
-# Extraction rewrites every signal wire and drops the router's patches, so the
-# wires are copied aside first and put back afterwards. The ECO route then
-# starts from exactly the shapes that detailed routing left.
-set saved_wires {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  lappend saved_wires $net $copy
-}
+# The extraction comes from a session of its own, so that this one starts from
+# the wires exactly as the detailed route wrote them. The stage used to copy
+# every wire aside, extract, and put the copies back, and its router then read
+# 10,316 to 40,617 violations after the first pass for 1,502 changed nets.
+# Whether the copies caused them was not checked.
 define_process_corner -ext_model_index 0 X
-extract_routed $build/route_eco_in.spef
-foreach {net copy} $saved_wires {
-  odb::dbWire_destroy [$net getWire]
-  $copy attach $net
-  $net destroyParasitics
+run_step "routed parasitics" {
+  read_spef -corner slow $build/route_eco_in.spef
+  read_spef -corner fast $build/route_eco_in.spef
 }
 set before [stage_timing route]
 
@@ -203,60 +201,23 @@ foreach net [$block getNets] {
 }
 puts "route_eco: $rerouted nets to route, $ripped of them ripped up here"
 
-# Neighbours of changed cells
-# On the full block the ECO route stopped with DRT-1231 (a D pin without an
-# access point) on a flop whose net repair had not touched, next to a resized
-# cell. The signal nets of every cell within a micron and a row of a new or
-# resized cell therefore lose their wires too. Nets of more than 40 pins
-# (scan enable, resets) and clock nets keep theirs.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu / 3}] \
-                             [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu / 3}]]
-  }
+# Pins entered away from their access points
+# On a reloaded database the router counts every via on a pin's metal as a
+# connection. A worker that holds such a via but none of the pin's access
+# points stops with DRT-1231, which the sixth pass's ECO route met on the
+# long M2 pins (SE, SI, D) of untouched scan flops in its third pass. Each net
+# with such a via loses its wire here, so that the router rebuilds it from the
+# access points. Access is computed first with the router's own defaults.
+pin_access
+set risky_nets [lsort -unique [lmap risk [pin_touch_risks $block $gcell] {lindex $risk 1}]]
+foreach name $risky_nets {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr rerouted
 }
-set bin [expr {5 * $dbu}]
-array unset near
-foreach box $changed_boxes {
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      lappend near($bx,$by) $box
-    }
-  }
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set touching 0
-  foreach key [list "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
-                 "[expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]"] {
-    if {![info exists near($key)]} continue
-    foreach other $near($key) {
-      lassign $other x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set touching 1
-        break
-      }
-    }
-  }
-  if {!$touching} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[llength [$net getITerms]] > 40} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr neighbour_nets
-    incr rerouted
-  }
-}
-puts "route_eco: [llength $changed_boxes] changed cells, wires taken off $neighbour_nets nets of their neighbours"
+puts "route_eco: wires taken off [llength $risky_nets] nets entered away from their pins' access points"
 
 # Route again
 # The detailed router works over the whole die in its first passes, even

@@ -1,9 +1,9 @@
 # Detailed route of an ECO, with retries on pins that lost their access
 # It returns the number of violations left.
 
-# The router can stop with DRT-1231 on a pin whose net was not touched but
-# whose neighbour's wires now block it. The wires of every net on that cell
-# are taken off and the route is run again, at most three times.
+# The router can still stop with DRT-1231 on a pin that pin_touch_risks did
+# not flag. The wires of every net on that cell are taken off and the route
+# is run again, at most three times.
 proc route_with_retry {drc_report log_prefix} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -43,4 +43,55 @@ proc route_with_retry {drc_report log_prefix} {
   set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
   close $channel
   return $violations
+}
+
+# Pins whose net's wire touches them in a gcell that holds none of their
+# preferred access points. It returns {iterm net x y layer} for each touch.
+proc pin_touch_risks {block gcell} {
+  set risky {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+
+    # Path points and via places
+    set touches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set last [lrange [$decoder getPoint] 0 1]
+        lappend touches [list {*}$last [[$decoder getLayer] getName]]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend touches [list {*}$last [$layer getName]]
+        }
+      }
+    }
+    odb::delete_dbWireDecoder $decoder
+
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        lappend access "[expr {($inst_x + $x) / $gcell}],[expr {($inst_y + $y) / $gcell}]"
+      }
+      set shapes [$iterm getGeometries]
+      foreach touch $touches {
+        lassign $touch x y layer
+        if {"[expr {$x / $gcell}],[expr {$y / $gcell}]" in $access} continue
+        foreach shape $shapes {
+          lassign $shape tech_layer rect
+          if {[$tech_layer getName] eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax] \
+                && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+            lappend risky [list [$iterm getName] [$net getName] $x $y $layer]
+            break
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $risky]
 }
