@@ -1,7 +1,7 @@
 # Newark-RXFE receive front end, ASAP7, flat block
 kind = "block"
 kit = "asap7"
-cells = 280000                  # ceiling: twice the planned 140,000 logic cells at HB1_TAPS = 23
+cells = 50000                   # planned size: about 50,000 cells, as the statement of work gives it
 
 [limits]
 ir_drop_pct = 3.0               # per rail

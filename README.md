@@ -12,7 +12,7 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup (-43.6 ps) and slew (9 pins) open, every other group passes; routing and clocks fail only on their pending rows, which are taken out | SIGNOFF FAIL: slack, clocks, routing (4 M1 spacing markers) and rtl (a newer RTL) failed, 25 groups passed | `runs/signoff_4.rst`, `runs/eco_4.rst` |
 | Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | the same RTL; gate-level simulation of the ECO netlist passes | bench, gatesim |
-| Logic cells (buffers and ties aside) | planned 140,000, ceiling 280,000 | 141,211 at synthesis (183,539 cells in all) | 139,822 (183,496 cells in all) | size |
+| Logic cells (buffers and ties aside) | about 50,000 planned, at most 75,000 | 141,211 at synthesis (183,539 cells in all), a miss: multipliers and adders built from plain gates for speed | 139,822 (183,496 cells in all), a miss | size |
 | First-halfband length | 23 to 31 taps | 23 taps | the same | `runs/hb1_taps.rst` |
 | Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -43.6 ps, TNS -1.48 ns, 140 endpoints, all in the resamplers (fourth pass: -384.2 ps) | -505.1 ps on raised wires, TNS -240.2 ns, 3,319 endpoints | slack |
 | Hold WNS, fast corner | met | +5.2 ps in both modes | -16.6 ps, 7 endpoints | slack |
