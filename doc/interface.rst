@@ -157,6 +157,8 @@ Both resets are asynchronous at the port and are released inside the block in st
      - the ring node, the ring half of the crossing, and through its synchronized copy the core half of the crossing and the segment staging
      - every other core register, the datapath and the transit stages
 
+Neither reset clears the schedule memories. After power-up they hold unknown values until a segment is committed.
+
 Each reset must be held low for at least 8 ``ring_clk`` cycles (40 ns). This covers the two-flop synchronizers of both resets in the other domain, so that both halves of the crossing are in reset together, and it is far longer than the core pipeline flush (44 core cycles against at most 40 cycles of pipeline). While a reset is asserted, and until its synchronized release, its domain accepts nothing:
 
 * ``adcN_valid``, ``epoch_strobe`` and ``demN_ready`` are ignored and ``demN_valid`` is low, while the core is in reset.
@@ -185,9 +187,9 @@ Each output buffer holds 128 samples. A resampler output for a carrier whose buf
 Epoch strobe
 ------------
 
-Each edge at which ``epoch_strobe`` is high and the core is out of reset is one strobe for carrier ``epoch_carrier``. Strobes may come on consecutive edges, for one carrier or for different ones. A strobe sampled at edge *e*:
+Each edge at which ``epoch_strobe`` is high and the core is out of reset is one strobe for carrier ``epoch_carrier``. Strobes may come on consecutive edges, for one carrier or for different ones, but at most 16 in a row. A strobe sampled at edge *e*:
 
-1. reads segment ``SEG_POINTER[c]`` of carrier c from both schedule memories, and advances ``SEG_POINTER[c]`` by one on edge *e* (63 wraps to 0), so that a second strobe for c at *e* + 1 reads the next segment;
+1. reads segment ``SEG_POINTER[c]`` of carrier c from both schedule memories, and advances ``SEG_POINTER[c]`` by one on edge *e* (63 wraps to 0), so that a second strobe for c at *e* + 1 reads the next segment. A ``SEG_POINTER`` write that takes effect on the edge of a strobe for its carrier is kept, and the strobe reads the old pointer;
 2. loads the programmed fields of carrier c's mixer context and resampler context, in both lanes, on the one edge *L* = *e* + 5.
 
 The load writes only the programmed fields: frequency F and frequency ramp G of the mixer, rate R and rate ramp Q of the resampler. The accumulated fields (phase, position) always come from the loop's own update. A loop update that happens on edge *L* itself uses the old programmed fields for its accumulation, and the loaded values replace its new programmed fields. An update after *L* uses the loaded values.
@@ -236,7 +238,7 @@ Writes take effect in the core in the order in which they were sent. A read retu
 Registers
 ---------
 
-All registers are 16 bits wide and live in the core domain. Unused bits read as 0 and ignore writes. Status bits are sticky and are cleared by writing 1. Reset values apply at core reset.
+All registers are 16 bits wide and live in the core domain. Unused bits read as 0 and ignore writes. Status bits are sticky and are cleared by writing 1. An event on the edge of the clearing write leaves its bit set. Reset values apply at core reset.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +320,9 @@ All registers are 16 bits wide and live in the core domain. Unused bits read as 
      - 0
      - initial phase (k = 0, 1) and initial delay fraction (k = 2, 3) of carrier c in lane n, low word first
 
-Reads of ``SEG_DATA`` return the staged words. Writes to read-only registers are not accepted. Default ``HB1_COEF`` values, in units of 2\ :sup:`-16`:
+Reads of ``SEG_DATA`` return the staged words. Writes to read-only registers are not accepted. ``HB1_COEF`` and ``FIFO_LEVEL`` may be written while carriers run. Each HB1 output and each resampler slot uses the values of one edge, so a carrier's outputs change over at one point between the write's request and its answer.
+
+Default ``HB1_COEF`` values, in units of 2\ :sup:`-16`:
 
 .. list-table::
    :header-rows: 1

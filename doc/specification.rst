@@ -155,7 +155,7 @@ This is the cubic Lagrange interpolator at b + μ, times six, evaluated by Horne
 
 With a delay rate r = R/2\ :sup:`48`, the mean step is 1 + r, so outputs leave at 30.72/(1 + r) Msps and the level stays within one sample of ``FIFO_LEVEL`` whatever the drift. At 30 ppm a fixed output rate would move the level by about 900 samples a second and overflow 32 places within 20 ms.
 
-An HB2 output that would overwrite a sample still needed (w ≥ ip + 32) is dropped and sets ``FIFO_OVERFLOW``. This only happens with rates far outside the LEO range, and which samples are lost near that point depends on timing, so it is not reproduced by the model.
+An HB2 output that would overwrite a sample still needed (w ≥ ip + 32) is dropped and sets ``FIFO_OVERFLOW``. A place holds x\ :sub:`w` with x\ :sub:`w-1` beside it. No register setting sets the flag, since the level stays within one sample of ``FIFO_LEVEL``, so it only guards the FIFO.
 
 The delay accumulator, its carry and the read pointer close in one cycle. The low 16 bits of μ + R[47:16] and their carry are added on edge *t(s)* + 1 for each carrier (with R and with a load's R) ahead of the slot mux, so the update edge holds one 18-bit adder with carry-in, a three-way pointer select and the context mux, and the FIFO macro is placed beside it.
 
