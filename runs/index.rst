@@ -295,3 +295,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      - 7,736 / 14,978 / 4,058 after the second router pass
      -
+   * - :doc:`pass_7`
+     - sixth pass's flow built again on a new machine, to the global-route stage's first round; strip relief trial crashed in detailed placement (padding)
+     - -27.5 (after the first round's route)
+     - -247
+     - +5.9
+     -
+     -
+     - 149,021 cells
