@@ -17,7 +17,8 @@ set_input_delay {*}$core_edge -max 300 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # scan_en only changes between shift and capture, with the shift clock at 10 ns, and the
-# shift SDC times it there. Ten core cycles keep its 18,500-load tree from hiding the
-# functional paths in repair, while hold stays at the capture edge.
+# shift SDC times it there as data into every scan flop. Ten core cycles keep its
+# 18,500-load tree from hiding the functional paths in repair, while hold stays at the
+# capture edge.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
