@@ -190,13 +190,18 @@ class Slot:
     output: bool = False
 
 
+def start_edge(times, start, carrier):
+    """Last edge of a carrier's start. Loads up to it are lost in both loops."""
+    return times[start] + 1 + max(1, carrier)
+
+
 def elastic_schedule(carrier, times, hb2_samples, start, fifo_level, initial, loads):
     """Yield the resampler slots of one carrier in one lane, with the FIFO level rules.
 
     `loads` holds (edge, rate, ramp) sorted by edge and `initial` is (delay, rate, ramp).
     """
-    init_edge = times[start] + 2
-    pending = [load for load in loads if load[0] >= init_edge]
+    last_lost = start_edge(times, start, carrier)
+    pending = [load for load in loads if load[0] > last_lost]
     resampler = Resampler(*initial)
     written = 0
     first = start + (carrier - start) % 4
@@ -451,7 +456,8 @@ class Rxfe:
     def run_carrier(self, result, lane, carrier, samples, start):
         registers = self.registers
         times = result.accept_times[lane]
-        loads = result.loads[carrier]
+        last_lost = start_edge(times, start, carrier)
+        loads = [load for load in result.loads[carrier] if load[0] > last_lost]
         freq, ramp, rate, rate_ramp = registers.carrier_fields(carrier)
         phase, delay = registers.lane_fields(lane, carrier)
 
@@ -462,15 +468,11 @@ class Rxfe:
         hb2 = Halfband(HB2_COEF)
         hb2_samples = []
         fifo = []
-        mixer = None
+        mixer = Mixer(phase, freq, ramp)
         for s in range(start, len(times)):
             edge = times[s] + 1 + carrier
             while mixer_loads and mixer_loads[0][0] < edge:
-                load = mixer_loads.pop(0)
-                if mixer is not None:
-                    mixer.load(*load[1:])
-            if mixer is None:
-                mixer = Mixer(phase, freq, ramp)
+                mixer.load(*mixer_loads.pop(0)[1:])
             on_edge = mixer_loads.pop(0)[1:] if mixer_loads and mixer_loads[0][0] == edge else None
             y = mixer.mix(samples[s])
             mixer.update(on_edge)

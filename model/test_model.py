@@ -1,7 +1,8 @@
 import pytest
 
 from rxfe_model import (HB1_DEFAULT, HB2_COEF, SINE_TABLE, Cic, Halfband, Mixer, ModelError,
-                        Registers, Resampler, Rxfe, interpolate, pack_word, sine, unpack_word)
+                        Registers, Resampler, Rxfe, interpolate, pack_word, sine, split_words,
+                        unpack_word)
 
 
 # Sine table
@@ -187,6 +188,65 @@ def test_load_on_resampler_edge():
     resampler.step(load=(0, 3))
     assert resampler.mu == 1 << 28
     assert (resampler.rate, resampler.ramp) == (0, 3)
+
+
+# Epoch load at a carrier's start
+
+START_EDGE = 40
+START_FIELDS = (0x0123_4567_89AB, 0x0000_0345, 0x0004_5678_9ABC, 0xFFFF_FF00)
+
+
+def start_case(carrier, offset, segment):
+    """Outputs of one lane 0 carrier whose sample 0 is accepted at edge 40, with one strobe for it landing
+    `offset` edges after that sample (none for None)."""
+    freq, ramp, rate, rate_ramp = START_FIELDS
+    words = (split_words(freq, 3) + split_words(ramp, 2) + split_words(rate, 3) + split_words(rate_ramp, 2))
+    writes = [(0x003, 4)] + [(0x020 + 16 * carrier + k, word) for k, word in enumerate(words)]
+    writes += [(0x060 + 8 * carrier + k, word) for k, word in enumerate((0x1111, 0x2222, 0x3333, 0x4444))]
+    words = split_words(segment[0], 3) + split_words(segment[1], 2) + split_words(segment[2], 3)
+    words += split_words(segment[3], 2)
+    writes += [(0x01A, carrier << 6)] + [(0x010 + k, word) for k, word in enumerate(words)]
+    writes += [(0x01B, 1), (0x002, 1 << carrier)]
+    model = Rxfe()
+    model.configure(writes)
+
+    strobe_edge = None if offset is None else START_EDGE + offset - 5
+    stimulus = []
+    for edge in range(900):
+        s = (edge - START_EDGE) // 4
+        sample = ((s * 733) % 3001 - 1500, (s * 1171) % 2999 - 1499)
+        adc = sample if edge >= START_EDGE and edge % 4 == 0 else None
+        stimulus.append(pack_word(adc0=adc, strobe=carrier if edge == strobe_edge else None))
+    result = model.run(stimulus)
+    assert result.accept_times[0][0] == START_EDGE
+    return result.carrier_outputs(0, carrier)
+
+
+def test_load_lost_at_carrier_start():
+    freq, ramp, rate, rate_ramp = START_FIELDS
+    segment = (freq + (1 << 41), -77, rate - (1 << 40), 123)
+    for carrier in range(4):
+        last_lost = 1 + max(1, carrier)
+        initial = start_case(carrier, None, segment)
+        assert len(initial) > 20
+        for offset in range(-3, last_lost + 1):
+            assert start_case(carrier, offset, segment) == initial, (carrier, offset)
+        assert start_case(carrier, last_lost + 1, segment) != initial
+
+
+def test_load_after_start_reaches_both_loops():
+    freq, ramp, rate, rate_ramp = START_FIELDS
+    nco_only = (freq + (1 << 41), -77, rate, rate_ramp)
+    delay_only = (freq, ramp, rate - (1 << 40), 123)
+    for carrier in range(4):
+        last_lost = 1 + max(1, carrier)
+        for segment in (nco_only, delay_only):
+            initial = start_case(carrier, None, segment)
+            assert start_case(carrier, last_lost, segment) == initial
+            loaded = start_case(carrier, last_lost + 1, segment)
+            assert loaded != initial
+            # Both loops' next updates come after the edge, so one edge later loads the same
+            assert start_case(carrier, last_lost + 2, segment) == loaded
 
 
 # Registers and stimulus
