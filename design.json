@@ -71,15 +71,15 @@
       "+test=workload",
       "+test=backpressure +seed=2",
       "+test=adc_early",
-      "+test=epoch_sweep",
+      "+test=epoch_sweep,epoch_start",
       "+test=ring,test_mode +seed=3",
-      "+test=resets +seed=4",
+      "+test=resets,reset_answers +seed=4",
       "+test=drift",
-      "+test=enable,quick_restart",
-      "+test=segment +seed=5",
+      "+test=enable,quick_restart,flush",
+      "+test=segment,reset_answers +seed=5",
       "+test=rounding",
       "+test=cadence",
-      "+test=stream +seed=6"
+      "+test=stream,flush +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

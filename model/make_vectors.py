@@ -18,6 +18,7 @@ ADC_MODULUS = 110000
 SYMBOL_SAMPLES = 64
 RAMP_LIMIT = 1 << 20
 FIFO_LEVEL_RESET = 16
+FLUSH_LIMIT = 150
 VECTOR_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tb', 'vectors')
 
 
@@ -130,6 +131,8 @@ class Case:
         self.strobes = {}
         self.delays = {}
         self.extra_info = []
+        self.restarts = []
+        self.start_runs = []
 
     def enabled(self, lane, carrier):
         return bool(self.enable >> (4 * lane + carrier) & 1)
@@ -181,6 +184,10 @@ class Case:
             handle.write(f'cycles {len(words):x}\n')
             for line in self.extra_info:
                 handle.write(line + '\n')
+        if self.start_runs:
+            with open(os.path.join(directory, self.name + '.starts'), 'w') as handle:
+                for start, o in self.start_runs:
+                    handle.write(f'{start:x} {o.lane:x} {o.carrier:x} {o.i & 0xFFFF:04x} {o.q & 0xFFFF:04x}\n')
 
     def report(self, result):
         print(f'{self.name}: {self.cycles} cycles, lane samples '
@@ -192,10 +199,13 @@ class Case:
                 if not self.enabled(lane, carrier):
                     continue
                 samples = np.array(result.carrier_outputs(lane, carrier), dtype=float)
+                low, high = result.level_range(lane, carrier)
+                if len(samples) <= 100:
+                    print(f'  lane {lane} carrier {carrier}: {len(samples)} outputs, level {low} to {high}')
+                    continue
                 settled = samples[100:]
                 power = np.mean(settled[:, 0] ** 2 + settled[:, 1] ** 2)
                 expected = (self.levels[carrier] * 32767 / 8192) ** 2
-                low, high = result.level_range(lane, carrier)
                 print(f'  lane {lane} carrier {carrier}: {len(samples)} outputs, '
                       f'power {10 * math.log10(power / expected):+.2f} dB against input, '
                       f'level {low} to {high}')
@@ -388,6 +398,131 @@ def restart_outputs(case, model, result):
     result.outputs = outputs
 
 
+def epoch_start():
+    """Carriers started in ADC pauses, each with one strobe landing from 1 to 5 edges after its sample 0."""
+    case = Case('epoch_start', seed=9909, cycles=0, enable=0)
+    case.power_checked = False
+    rng = case.rng
+    rates = [rate_word(r) for r in (6.5e-6, -14.0e-6, 22.0e-6, -3.5e-6)]
+    rate_ramps = [int(rng.integers(-RAMP_LIMIT, RAMP_LIMIT + 1)) for _ in range(CARRIERS)]
+    freq_ramps = [int(rng.integers(-(1 << 19), 1 << 19)) for _ in range(CARRIERS)]
+    case.program_carriers(rates, rate_ramps, freq_ramps)
+
+    # Segments 2 MHz and 0.2 % away from the initial fields, so that a load reaching either loop shows
+    def strobe(carrier, edge):
+        sign = 1 if len(case.segments[carrier]) % 2 else -1
+        case.add_segment(carrier, frequency_word(case.offsets[carrier]) + sign * (1 << 41),
+                         int(rng.integers(-(1 << 19), 1 << 19)), rates[carrier] - sign * (1 << 39),
+                         int(rng.integers(-RAMP_LIMIT, RAMP_LIMIT + 1)))
+        case.strobes[edge] = carrier
+
+    # Lane 1 takes each sample one edge after lane 0, so its offsets run from 0 to 4. Every other round
+    # also has a strobe in the pause after the enable, which must be lost as well.
+    pause = 900
+    count = 400
+    times = [[], []]
+    edge = 0
+    for round_index in range(5):
+        if round_index:
+            case.extra_info.append(f'enable {edge + 100:x} 00 {edge + pause - 150:x}')
+        case.extra_info.append(f'enable {edge + 400:x} ff {edge + pause - 150:x}')
+        case.restarts.append((edge, 0xFF))
+        edge += pause
+        for carrier in range(CARRIERS):
+            if round_index % 2:
+                strobe(carrier, edge - 60 - carrier)
+            strobe(carrier, edge + 1 + (carrier + round_index) % 5 - 5)
+        for lane in range(LANES):
+            times[lane] += [edge + 4 * k + lane for k in range(count)]
+        edge += 4 * count + 40
+    case.cycles = edge
+    case.samples = case.signals([len(t) for t in times])
+    words = stimulus(rng, case.cycles, times, case.samples, case.strobes)
+    return case, words, times, None
+
+
+def start_coverage(case, result):
+    """Check that every carrier of both lanes met a load on each edge from t(s0) + 1 to t(s0) + 4."""
+    covered = set()
+    for pause, _ in case.restarts:
+        for lane in range(LANES):
+            times = result.accept_times[lane]
+            start = times[bisect.bisect_left(times, pause)]
+            for carrier in range(CARRIERS):
+                for load in result.loads[carrier]:
+                    covered.add((lane, carrier, load[0] - start))
+    missing = [(n, c, d) for n in range(LANES) for c in range(CARRIERS) for d in range(1, 5)
+               if (n, c, d) not in covered]
+    if missing:
+        raise ModelError(f'epoch_start: offsets not covered {missing}')
+
+
+def flush():
+    """Two stops and quick restarts while every carrier runs, with the streams stalled around them."""
+    case = Case('flush', seed=1010, cycles=0, enable=0xFF)
+    case.power_checked = False
+    rng = case.rng
+    rates = [rate_word(r) for r in (-9.5e-6, 16.0e-6, -24.5e-6, 7.0e-6)]
+    rate_ramps = [int(rng.integers(-RAMP_LIMIT, RAMP_LIMIT + 1)) for _ in range(CARRIERS)]
+    freq_ramps = [int(rng.integers(-(1 << 19), 1 << 19)) for _ in range(CARRIERS)]
+    case.program_carriers(rates, rate_ramps, freq_ramps)
+
+    # Each event: an ADC pause in which the streams drain, ready low from late in the pause, samples four
+    # edges apart again, and the two ENABLE writes 120 edges after the pause. Every carrier restarts once.
+    # Lane 1 starts six samples late, and the run lengths set the sample phase at each resume, so that the
+    # shown sample is of a restarted carrier in the first event and of a running one in the second.
+    times = [[], []]
+    events = []
+    edge = 0
+    for mask, run in ((0x00, 1620), (0x7D, 1896), (0x82, 1900)):
+        if mask:
+            events.append((edge, mask))
+            edge += 200
+        first = edge
+        if mask:
+            run += 120
+        for lane in range(LANES):
+            late = 0 if mask else 6 * lane
+            times[lane] += [first + 4 * k + 2 * lane for k in range(late, run // 4)]
+        edge += run
+    case.cycles = edge + 40
+    for pause, mask in events:
+        write = pause + 320
+        case.extra_info.append(f'restart {pause + 150:x} {write:x} {mask:02x} {write + FLUSH_LIMIT:x}')
+    case.flush_events = events
+    case.samples = case.signals([len(t) for t in times])
+    words = stimulus(rng, case.cycles, times, case.samples)
+    return case, words, times, None
+
+
+def flush_outputs(case, model, result):
+    """Keep each restarted carrier's old outputs up to its first after the pause, which the bench drops
+    unless it is the one shown, and list its new run for every lane sample at which the restart may begin."""
+    outputs = result.outputs
+    for pause, mask in case.flush_events:
+        write = pause + 320
+        for lane in range(LANES):
+            times = result.accept_times[lane]
+            resume = times[bisect.bisect_left(times, pause)]
+            first = bisect.bisect_left(times, write)
+            last = bisect.bisect_left(times, write + FLUSH_LIMIT + 6)
+            for carrier in range(CARRIERS):
+                if mask >> (4 * lane + carrier) & 1:
+                    continue
+                own = [o for o in outputs if o.lane == lane and o.carrier == carrier]
+                after = [o for o in own if o.edge > resume]
+                if not after or after[0].edge >= write - 20:
+                    raise ModelError(f'flush: lane {lane} carrier {carrier} has no output between the pause '
+                                     'and the writes')
+                drop = set(id(o) for o in after[1:])
+                outputs = [o for o in outputs if id(o) not in drop]
+                for start in range(first, last + 1):
+                    again = Result([], result.accept_times, result.early, result.loads)
+                    model.run_carrier(again, lane, carrier, case.samples[lane], start=start)
+                    case.start_runs += [(start, o) for o in again.outputs]
+    result.outputs = outputs
+
+
 def rounding():
     """Slow tones and HB1 pairs of +1 and -1, so that HB1 sums sit near a rounding step."""
     case = Case('rounding', seed=6606, cycles=11000, enable=0xFF)
@@ -536,7 +671,8 @@ def main():
     parser.add_argument('--hb1-taps', type=int, default=23, choices=sorted(HB1_DEFAULT))
     parser.add_argument('cases', nargs='*',
                         default=['workload', 'adc_early', 'epoch_sweep', 'drift', 'rounding',
-                                 'cadence_16', 'cadence_4', 'cadence_27', 'restart'])
+                                 'cadence_16', 'cadence_4', 'cadence_27', 'restart', 'epoch_start',
+                                 'flush'])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     Case.hb1_taps = args.hb1_taps
@@ -546,15 +682,19 @@ def main():
                 'cadence_16': lambda: cadence('cadence_16', 7707, 16),
                 'cadence_4': lambda: cadence('cadence_4', 7708, 4),
                 'cadence_27': lambda: cadence('cadence_27', 7709, 27),
-                'restart': restart}
+                'restart': restart, 'epoch_start': epoch_start, 'flush': flush}
     for name in args.cases:
         case, words, times, drops = builders[name]()
         model, result = case.simulate(words)
 
         if result.accept_times != times:
             raise ModelError(f'{name}: accepted samples differ from the intended cadence')
-        if name == 'restart':
+        if case.restarts:
             restart_outputs(case, model, result)
+        if name == 'epoch_start':
+            start_coverage(case, result)
+        if name == 'flush':
+            flush_outputs(case, model, result)
         if drops is not None and sum(result.early) != drops:
             raise ModelError(f'{name}: {sum(result.early)} valids dropped, {drops} placed')
         if name == 'epoch_sweep':

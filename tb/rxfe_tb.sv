@@ -28,7 +28,7 @@ module rxfe_tb;
 
   typedef enum int {REG_NONE, REG_RO, REG_RW, REG_W1C, REG_WO, REG_SPARE} reg_kind_t;
   typedef enum int {TXN_REQUEST, TXN_RAW, TXN_SPARE} txn_type_t;
-  typedef enum int {CMP_NONE, CMP_STRICT, CMP_RECORD} compare_t;
+  typedef enum int {CMP_NONE, CMP_STRICT, CMP_RECORD, CMP_RESTART} compare_t;
   typedef enum int {READY_ON, READY_RANDOM, READY_OFF, READY_PATTERN} ready_t;
   typedef enum int {ADC_IDLE, ADC_RANDOM, ADC_DC} adc_t;
   typedef logic [15:0] segment_t[$];
@@ -307,6 +307,7 @@ module rxfe_tb;
   int txn_expect [MAX_TXN];
   bit txn_solo [MAX_TXN];
   bit txn_bypass [MAX_TXN];
+  bit txn_overtake [MAX_TXN];
   real txn_not_before [MAX_TXN];
   bit txn_sent [MAX_TXN];
   longint txn_edge [MAX_TXN];
@@ -336,6 +337,8 @@ module rxfe_tb;
   int responses_checked = 0;
   int responses_after_reset = 0;
   int slots_lost = 0;
+  bit slots_in_reset = 1'b0;
+  bit lost_slot_retires = 1'b0;
 
   // Ring reset bookkeeping, in ring edges
   longint ring_slack_edge = 0;
@@ -368,6 +371,7 @@ module rxfe_tb;
       txn_expect[id] = 0;
       txn_solo[id] = 1'b0;
       txn_bypass[id] = 1'b0;
+      txn_overtake[id] = 1'b0;
       txn_not_before[id] = 0.0;
       txn_sent[id] = 1'b0;
       txn_edge[id] = 0;
@@ -435,6 +439,7 @@ module rxfe_tb;
       TXN_SPARE: return open_ids.size() == 0 && lost_ids.size() == 0 && next_edge > ring_slot_hold_to;
       default: begin
         if (!txn_bypass[id] && (edge_time < ring_hold_until || edge_time < core_hold_until)) return 1'b0;
+        if (txn_overtake[id]) return open_ids.size() < 32 && lost_ids.size() == 0;
         return !ring_request_blocked();
       end
     endcase
@@ -447,7 +452,7 @@ module rxfe_tb;
     logic [31:0] word = $urandom;
     int tag = -1;
     int id;
-    bit slot_allowed = next_edge > ring_slot_hold_to;
+    bit slot_allowed = next_edge > ring_slot_hold_to || slots_in_reset;
     bit idle = ring_idle_percent > 0 && ($urandom % 100) < ring_idle_percent;
 
     if (!idle && slot_allowed && lost_ids.size() > 0) begin
@@ -491,8 +496,9 @@ module rxfe_tb;
     if (flight_ids.size() == 0 || flight_ids[0] != id) fatal("ring master lost track of its slots");
     void'(flight_ids.pop_front());
     mark_reset(id, 1'b0);
-    lost_ids.push_back(id);
     slots_lost++;
+    if (lost_slot_retires) txn_done[id] = 1'b1;
+    else lost_ids.push_back(id);
   endfunction
 
   function automatic void ring_response(int id, logic [31:0] word, real slot_time);
@@ -818,6 +824,15 @@ module rxfe_tb;
         end
       end
       CMP_RECORD: observed[k].push_back(value);
+      CMP_RESTART: begin
+        if (expected[k].size() == 0) observed[k].push_back(value);
+        else begin
+          logic [31:0] want = expected[k].pop_front();
+          if (want !== value)
+            error($sformatf("lane %0d carrier %0d old-run output %0d is %04h %04h, expected %04h %04h",
+                            lane, carrier, output_count[k], i, q, want[31:16], want[15:0]));
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -955,6 +970,15 @@ module rxfe_tb;
   longint enable_cycle[$];
   int enable_mask[$];
   longint enable_limit[$];
+  longint restart_ready[$];
+  longint restart_cycle[$];
+  int restart_mask[$];
+  longint restart_limit[$];
+  logic [31:0] start_runs [longint][$];
+  int restart_index[$];
+  longint restart_first[$];
+  longint restart_last[$];
+  longint stim_accept_base [2];
 
   task automatic read_info(string name);
     int file = $fopen({VECTOR_DIR, name, ".info"}, "r");
@@ -967,9 +991,14 @@ module rxfe_tb;
     enable_cycle.delete();
     enable_mask.delete();
     enable_limit.delete();
+    restart_ready.delete();
+    restart_cycle.delete();
+    restart_mask.delete();
+    restart_limit.delete();
     while ($fgets(line, file) > 0) begin
       longint mask;
       longint limit;
+      longint cycle;
       if ($sscanf(line, "%s %h", key, value) != 2) continue;
       if (key == "outputs") info_outputs = value;
       if (key == "cycles") info_cycles = value;
@@ -978,6 +1007,13 @@ module rxfe_tb;
         enable_cycle.push_back(value);
         enable_mask.push_back(int'(mask));
         enable_limit.push_back(limit);
+      end
+      if (key == "restart") begin
+        if ($sscanf(line, "%s %h %h %h %h", key, value, cycle, mask, limit) != 5) fatal($sformatf("%s.info: bad line '%s'", name, line));
+        restart_ready.push_back(value);
+        restart_cycle.push_back(cycle);
+        restart_mask.push_back(int'(mask));
+        restart_limit.push_back(limit);
       end
     end
     $fclose(file);
@@ -1026,6 +1062,30 @@ module rxfe_tb;
       error($sformatf("%s.exp has %0d lines, %s.info says %0d", name, count, name, info_outputs));
   endtask
 
+  // Outputs of a restarted carrier for each lane sample at which its new run may begin, keyed by sample,
+  // lane and carrier
+  task automatic load_starts(string name);
+    int file;
+    longint start;
+    int lane;
+    int carrier;
+    logic [15:0] i;
+    logic [15:0] q;
+    start_runs.delete();
+    restart_index.delete();
+    restart_first.delete();
+    restart_last.delete();
+    if (restart_cycle.size() == 0) return;
+    file = $fopen({VECTOR_DIR, name, ".starts"}, "r");
+    if (file == 0) fatal($sformatf("cannot open %s%s.starts", VECTOR_DIR, name));
+    while ($fscanf(file, "%h %h %h %h %h\n", start, lane, carrier, i, q) == 5) begin
+      if (lane > 1 || carrier > 3) fatal($sformatf("%s.starts is malformed", name));
+      start_runs[8 * start + 4 * lane + carrier].push_back({i, q});
+    end
+    $fclose(file);
+    if (start_runs.num() == 0) fatal($sformatf("%s.starts holds no run", name));
+  endtask
+
   task automatic start_stim(string name);
     stim_file = $fopen({VECTOR_DIR, name, ".stim"}, "r");
     if (stim_file == 0) fatal($sformatf("cannot open %s%s.stim", VECTOR_DIR, name));
@@ -1034,6 +1094,7 @@ module rxfe_tb;
     lane_masked[1] = 1'b0;
     core_sync();
     stim_start_edge = core_cycle + 1;
+    for (int n = 0; n < 2; n++) stim_accept_base[n] = adc_accepted[n];
     stim_on = 1'b1;
   endtask
 
@@ -1049,7 +1110,7 @@ module rxfe_tb;
 
   function automatic longint pending_outputs();
     longint total = 0;
-    for (int k = 0; k < 8; k++) if (compare_mode[k] == CMP_STRICT) total += expected[k].size();
+    for (int k = 0; k < 8; k++) if (compare_mode[k] == CMP_STRICT || compare_mode[k] == CMP_RESTART) total += expected[k].size();
     return total;
   endfunction
 
@@ -1096,17 +1157,25 @@ module rxfe_tb;
     read_info(name);
     send_cfg(name);
     load_expected(name, CMP_STRICT, CMP_STRICT);
+    load_starts(name);
     stim_time = (info_cycles + 20000) * core_period;
     deadline = $realtime + stim_time + 20000.0;
     start_stim(name);
 
     // Enable changes fall in ADC pauses, and each must be in force before the pause ends
-    foreach (enable_cycle[k]) begin
-      wait_stim_cycle(enable_cycle[k]);
-      write_register(ADDR_ENABLE, enable_mask[k]);
-      if (core_cycle - stim_start_edge >= enable_limit[k])
-        fatal($sformatf("%s: ENABLE write %02h answered at stim cycle %0d, after the pause", name, enable_mask[k],
+    while (enable_cycle.size() > 0 || restart_cycle.size() > 0) begin
+      if (restart_cycle.size() > 0 && (enable_cycle.size() == 0 || restart_ready[0] < enable_cycle[0])) begin
+        quick_restart(name);
+        continue;
+      end
+      wait_stim_cycle(enable_cycle[0]);
+      write_register(ADDR_ENABLE, enable_mask[0]);
+      if (core_cycle - stim_start_edge >= enable_limit[0])
+        fatal($sformatf("%s: ENABLE write %02h answered at stim cycle %0d, after the pause", name, enable_mask[0],
                         core_cycle - stim_start_edge));
+      void'(enable_cycle.pop_front());
+      void'(enable_mask.pop_front());
+      void'(enable_limit.pop_front());
     end
 
     wait_stim_done();
@@ -1114,7 +1183,102 @@ module rxfe_tb;
       error($sformatf("%s.stim has %0d words, %s.info says %0d", name, stim_words, name, info_cycles));
     wait_outputs(4000);
     core_wait(400);
+    foreach (restart_index[k]) check_restart(restart_index[k], restart_first[k], restart_last[k]);
   endtask
+
+  function automatic longint lane_sample_count(int lane);
+    return adc_accepted[lane] - stim_accept_base[lane];
+  endfunction
+
+  // A stop and a quick restart while the streams are stalled. Every carrier whose bit is clear in the mask is
+  // stopped and started again by two ENABLE writes on consecutive ring edges. Its old run must end with the
+  // sample shown on its stream, if any, and its new run must follow bit for bit, from a lane sample between
+  // the second write's request and two edges after its answer.
+  task automatic quick_restart(string name);
+    longint ready_low = restart_ready.pop_front();
+    longint cycle = restart_cycle.pop_front();
+    int mask = restart_mask.pop_front();
+    longint limit = restart_limit.pop_front();
+    int shown [2];
+    int ids [2];
+    longint first [2];
+
+    wait_stim_cycle(ready_low);
+    for (int n = 0; n < 2; n++) ready_mode[n] = READY_OFF;
+    wait_stim_cycle(cycle);
+    core_wait($urandom % 32);
+
+    for (int n = 0; n < 2; n++) begin
+      shown[n] = int'((n != 0) ? dem1_carrier : dem0_carrier);
+      if (((n != 0) ? dem1_valid : dem0_valid) !== 1'b1) begin
+        error($sformatf("%s: dem%0d shows no sample at the restart", name, n));
+        shown[n] = -1;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if ((mask >> k) & 1) continue;
+      if (expected[k].size() != 1)
+        error($sformatf("%s: lane %0d carrier %0d has %0d old-run outputs left at the restart, expected 1", name,
+                        k / 4, k % 4, expected[k].size()));
+      else if (shown[k / 4] != k % 4) void'(expected[k].pop_front());
+      compare_mode[k] = CMP_RESTART;
+      observed[k].delete();
+    end
+
+    ids[0] = ring_write(ADDR_ENABLE, mask);
+    ids[1] = ring_write(ADDR_ENABLE, 'hff);
+    while (!txn_sent[ids[1]]) core_sync();
+    for (int n = 0; n < 2; n++) first[n] = lane_sample_count(n) > 0 ? lane_sample_count(n) - 1 : 0;
+    ring_wait_done(ids[1]);
+    if (!txn_done[ids[0]] || core_cycle - stim_start_edge >= limit)
+      fatal($sformatf("%s: ENABLE writes %02h and ff answered at stim cycle %0d, after %0d", name, mask,
+                      core_cycle - stim_start_edge, limit));
+    core_wait(3);
+    for (int k = 0; k < 8; k++) begin
+      if ((mask >> k) & 1) continue;
+      restart_index.push_back(k);
+      restart_first.push_back(first[k / 4]);
+      restart_last.push_back(lane_sample_count(k / 4));
+    end
+    $display("%s: ENABLE %02h then ff, shown carriers %0d and %0d", name, mask, shown[0], shown[1]);
+
+    core_wait(50 + $urandom % 251);
+    for (int n = 0; n < 2; n++) ready_mode[n] = READY_ON;
+  endtask
+
+  function automatic void check_restart(int k, longint first, longint last);
+    longint best = -1;
+    int best_length = -1;
+    for (longint start = first; start <= last; start++) begin
+      longint key = 8 * start + k;
+      int length = 0;
+      if (!start_runs.exists(key)) begin
+        error($sformatf("lane %0d carrier %0d: no run listed from lane sample %0d", k / 4, k % 4, start));
+        return;
+      end
+      while (length < observed[k].size() && length < start_runs[key].size() && observed[k][length] == start_runs[key][length])
+        length++;
+      if (length == observed[k].size() && length == start_runs[key].size()) begin
+        $display("lane %0d carrier %0d: %0d outputs after the restart, the run from lane sample %0d", k / 4, k % 4,
+                 length, start);
+        return;
+      end
+      if (length > best_length) begin
+        best = start;
+        best_length = length;
+      end
+    end
+    if (best_length == 0 && observed[k].size() > 0)
+      error($sformatf("lane %0d carrier %0d: its first output after the restart is %08h, which no run from lane samples %0d to %0d gives (the run from %0d starts with %08h)",
+                      k / 4, k % 4, observed[k][0], first, last, first, start_runs[8 * first + k][0]));
+    else if (best_length < observed[k].size() && best_length < start_runs[8 * best + k].size())
+      error($sformatf("lane %0d carrier %0d: no run from lane samples %0d to %0d gives its %0d outputs after the restart. The closest, from %0d, differs at output %0d: %08h, expected %08h",
+                      k / 4, k % 4, first, last, observed[k].size(), best, best_length, observed[k][best_length],
+                      start_runs[8 * best + k][best_length]));
+    else
+      error($sformatf("lane %0d carrier %0d: %0d outputs after the restart, the run from lane sample %0d gives %0d",
+                      k / 4, k % 4, observed[k].size(), best, start_runs[8 * best + k].size()));
+  endfunction
 
   // Tests
 
@@ -1359,6 +1523,76 @@ module rxfe_tb;
     ring_wait_idle();
   endtask
 
+  // A read of INIT_FREQ word 0 of carrier 0 whose slot comes 160 ring edges later, a reset about five ring
+  // edges after it, and a second request 80 core cycles after the release that is sent before that slot.
+  // Each slot must still take its own request, so the read is not accepted and the second request is
+  // answered as usual. With during set, a read of ID is also sent in the middle of a longer core reset, and
+  // must be refused. With slot_lost the first read's slot comes in the middle of a longer ring reset and is
+  // lost, which retires the read. With both resets the record is cleared, so the master sends the old slot first.
+  task automatic overtaken_request(bit core, bit ring, bit second_write, bit slot_lost, bit during);
+    logic [15:0] value = 16'h1000 + 16'($urandom % 'h1000);
+    int delay = 4 + $urandom % 2;
+    real length_ns = (slot_lost || during) ? 60.0 : 40.0;
+    int first;
+    int middle = -1;
+    int second;
+
+    ring_wait_idle();
+    write_register(ADDR_INIT_CARRIER, value);
+    ring_wait_idle();
+    first = ring_read(ADDR_INIT_CARRIER);
+    while (!txn_sent[first]) ring_sync();
+    txn_gap[first] = slot_lost ? 11 : 160;
+    while (ring_edge < txn_edge[first] + delay) ring_sync();
+    #(($urandom % 5000) / 1000.0);
+    slots_in_reset = slot_lost;
+    lost_slot_retires = slot_lost;
+    if (during) begin
+      fork
+        pulse_reset(core, ring, length_ns);
+        begin
+          #(length_ns / 2.0 - RING_PERIOD);
+          middle = ring_read(ADDR_ID);
+          txn_bypass[middle] = 1'b1;
+          txn_overtake[middle] = 1'b1;
+          while (!txn_sent[middle]) ring_sync();
+          mark_reset(middle, 1'b1);
+        end
+      join
+    end else pulse_reset(core, ring, length_ns);
+    core_wait(80);
+    if (slot_lost && !txn_done[first]) error("the read's slot was not lost in the ring reset");
+    slots_in_reset = 1'b0;
+    lost_slot_retires = 1'b0;
+
+    value = 16'h2000 + 16'($urandom % 'h1000);
+    second = second_write ? ring_write(ADDR_INIT_CARRIER, value) : ring_read(ADDR_ID);
+    txn_overtake[second] = !(core && ring);
+    ring_wait_idle();
+    if (txn_overtake[second] && !slot_lost && txn_edge[second] + 8 > txn_edge[first] + 160)
+      fatal("the second request went out after the first one's slot");
+    if (second_write) check_register(ADDR_INIT_CARRIER, value);
+    void'(ring_read(ADDR_ID));
+    ring_wait_idle();
+    $display("reset answers: core %0d ring %0d, slot %s, during %0d, second a %s: answers %0d/%04h and %0d/%04h", core,
+             ring, slot_lost ? "lost" : "late", during, second_write ? "write" : "read", txn_accepted[first],
+             txn_data[first], txn_accepted[second], txn_data[second]);
+  endtask
+
+  task automatic test_reset_answers();
+    deadline = $realtime + 80000.0;
+    start_common();
+    for (int k = 0; k < 2; k++) begin
+      overtaken_request(1, 0, 0, 0, 0);
+      overtaken_request(0, 1, 0, 0, 0);
+      overtaken_request(1, 0, 1, 0, 0);
+      overtaken_request(0, 1, 1, 0, 0);
+      overtaken_request(1, 0, 0, 0, 1);
+      overtaken_request(0, 1, 0, 1, 0);
+      overtaken_request(1, 1, 0, 0, 0);
+    end
+  endtask
+
   typedef struct {
     bit core;
     bit ring;
@@ -1590,6 +1824,19 @@ module rxfe_tb;
     for (int k = 0; k < 8; k++)
       if (((cfg_enable >> k) & 1) && output_count[k] < needed)
         error($sformatf("lane %0d carrier %0d gave %0d outputs after the restart", k / 4, k % 4, output_count[k]));
+  endtask
+
+  // The restarts land at random points of the resampler's output cadence, so the case runs three times
+  task automatic test_flush();
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0) begin
+        ring_wait_idle();
+        while (near_edge($realtime)) #0.013;
+        core_reset_assert();
+        ring_reset_assert();
+      end
+      run_vectors("flush");
+    end
   endtask
 
   // Each case runs from its own reset, so that lane sample 0 is the first stimulus cycle again
@@ -1936,7 +2183,8 @@ module rxfe_tb;
     if (test_list.size() == 0) fatal("no test named");
     foreach (test_list[k])
       if (!(test_list[k] inside {"workload", "backpressure", "adc_early", "epoch_sweep", "ring", "resets", "drift", "enable",
-                                 "segment", "rounding", "cadence", "stream", "test_mode", "quick_restart"}))
+                                 "segment", "rounding", "cadence", "stream", "test_mode", "quick_restart", "reset_answers",
+                                 "epoch_start", "flush"}))
         fatal($sformatf("unknown test '%s'", test_list[k]));
     started = 1'b1;
   end
@@ -1964,6 +2212,7 @@ module rxfe_tb;
     test_turn++;
     if (test_turn == test_list.size()) finish_run();
     stim_on = 1'b0;
+    stim_stop_edge = NEVER;
     adc_mode = ADC_IDLE;
     adc_mirror = 1'b0;
     for (int n = 0; n < 2; n++) begin
@@ -2003,5 +2252,8 @@ module rxfe_tb;
   initial begin bit mine; wait (started); await_turn("stream", mine); if (mine) begin test_stream(); next_test(); end end
   initial begin bit mine; wait (started); await_turn("test_mode", mine); if (mine) begin test_test_mode(); next_test(); end end
   initial begin bit mine; wait (started); await_turn("quick_restart", mine); if (mine) begin test_quick_restart(); next_test(); end end
+  initial begin bit mine; wait (started); await_turn("reset_answers", mine); if (mine) begin test_reset_answers(); next_test(); end end
+  initial begin bit mine; wait (started); await_turn("epoch_start", mine); if (mine) begin run_vectors("epoch_start"); next_test(); end end
+  initial begin bit mine; wait (started); await_turn("flush", mine); if (mine) begin test_flush(); next_test(); end end
 endmodule
 
