@@ -20,24 +20,24 @@ Runs
      - demodulator stalls on both streams, an output buffer filled until it overflows, the flag, and delivery after the stall
    * - ``test=adc_early``
      - ADC valids that come too soon are dropped and flagged; the accepted samples stay bit-exact
-   * - ``test=epoch_sweep``
-     - strobes over every slot phase of both lanes, strobes for one carrier on consecutive edges, and a segment commit meeting an epoch
+   * - ``test=epoch_sweep,epoch_start``
+     - strobes over every slot phase of both lanes, strobes for one carrier on consecutive edges, and a segment commit meeting an epoch. Then carriers started in ADC pauses, each with one strobe landing 0 to 5 edges after its sample 0, so that every carrier of both lanes meets a load on each edge from *t(s*\ :sub:`0`\ *)* + 1 to + 4. A load up to *t(s*\ :sub:`0`\ *)* + 1 + max(1, c) is lost in both loops, and a later one reaches both; every output bit-exact
    * - ``test=ring,test_mode``
      - ring words back to back, reads of every register, unmapped addresses, other nodes' words, response slots. Then distinct words in the ring registers, ``test_mode`` high for 40 cycles, and every ``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and ``INIT_*`` register reading one common word afterwards. Last, for each carrier in turn, that carrier alone runs in both lanes until it has given more than 128 outputs, the streams drain, and both streams must show their last sample taken on each of 8 edges with ``test_mode`` high (:doc:`specification`, Clocks, resets and modes)
-   * - ``test=resets``
-     - each reset alone in mid-traffic, both together, at the minimum length, from a random start, in each cycle of a crossing transfer, and an access in the first cycle after each reset; transit latency through a core reset
+   * - ``test=resets,reset_answers``
+     - each reset alone in mid-traffic, both together, at the minimum length, from a random start, in each cycle of a crossing transfer, and an access in the first cycle after each reset; transit latency through a core reset. Then a read whose slot comes 160 ring edges after it, a reset of one domain in between, and a read of ``ID`` or a write sent after the reset and answered before that slot. The old slot must be refused and the new request answered as usual, also with a request sent during a core reset and with the old slot lost in a ring reset. With both resets together the old slot goes first and is refused
    * - ``test=drift``
      - the largest delay rate and ramp over a long window, FIFO level bounded and no flag, bit-exact
-   * - ``test=enable,quick_restart``
-     - carriers enabled and disabled in mid-traffic, and zero history after a re-enable. Then both lanes on the same samples and settings, each carrier stopped and started by two ``ENABLE`` writes back to back while HB2 words of the old run are still on their way, and every carrier's outputs equal in both lanes
-   * - ``test=segment``
-     - incomplete segments (a reset of either domain in mid-burst) are never committed, and a write lost in a core reset is never answered as accepted
+   * - ``test=enable,quick_restart,flush``
+     - carriers enabled and disabled in mid-traffic, and zero history after a re-enable. Then both lanes on the same samples and settings, each carrier stopped and started by two ``ENABLE`` writes back to back while HB2 words of the old run are still on their way, and every carrier's outputs equal in both lanes. Last, three passes of the ``flush`` case: every carrier running, the streams stalled, ``ENABLE`` = 0x7D or 0x82 and then 0xFF on consecutive ring edges, and ready back 50 to 300 cycles later. Only the shown sample may survive from the old run, and the new run must follow it bit for bit
+   * - ``test=segment,reset_answers``
+     - incomplete segments (a reset of either domain in mid-burst) are never committed, and a write lost in a core reset is never answered as accepted. Then ``reset_answers`` at another ring phase
    * - ``test=rounding``
      - HB1 pairs programmed to +1 and -1 with large slow tones, so that HB1 sums sit next to a rounding step; every output bit-exact
    * - ``test=cadence``
      - lane samples every four edges, ``FIFO_LEVEL`` at 16, 4 and 27, dense epochs, and carriers restarted in ADC pauses while the others run, starting on every phase mod 8; every output bit-exact
-   * - ``test=stream``
-     - stalls released under ready patterns with at most two ready edges in three, where every ready edge must move a sample; a carrier disabled during a stall, next in line or shown
+   * - ``test=stream,flush``
+     - stalls released under ready patterns with at most two ready edges in three, where every ready edge must move a sample; a carrier disabled during a stall, next in line or shown. Then ``flush`` at another ring phase
 
 Vector files
 ------------
@@ -54,11 +54,14 @@ The model writes the vector files of a case into ``tb/vectors/`` (``python3 mode
     The expected outputs, each as ``L C IIII QQQQ`` (lane, carrier, 16-bit I and Q). Lines of one lane and carrier are in the order in which that carrier's samples leave the block. The order between carriers is not checked.
 
 ``CASE.info``
-    ``outputs N`` (the number of lines in ``CASE.exp``) and ``cycles N`` (the number of stimulus words), for the bench's own bookkeeping, and ``enable C M L`` lines: at stimulus cycle C the bench writes ``ENABLE`` = M over the ring, and the write must be answered before cycle L.
+    ``outputs N`` (the number of lines in ``CASE.exp``) and ``cycles N`` (the number of stimulus words), for the bench's own bookkeeping, and ``enable C M L`` lines: at stimulus cycle C the bench writes ``ENABLE`` = M over the ring, and the write must be answered before cycle L. A ``restart R C M L`` line stalls both streams from cycle R, sends ``ENABLE`` = M and ``ENABLE`` = 0xFF on consecutive ring edges from cycle C, and releases the streams 50 to 300 cycles after both are answered, which must be before cycle L.
 
-The first stimulus cycle is the first lane sample (*s* = 0) of both lanes, so the bench must not drive an ADC valid between reset and the end of the configuration. The demodulator is always ready in a vector case. The bench keeps the core clock running after the last stimulus word until every expected output has arrived, or the watchdog fires.
+``CASE.starts``
+    For a case with ``restart`` lines, the outputs of each restarted carrier's new run for every lane sample at which it may start, as ``S L C IIII QQQQ`` (start sample, lane, carrier, I and Q). ``CASE.exp`` then holds a restarted carrier's outputs up to its first one after the ADC pause before the restart. The bench drops that one unless its stream shows it when the writes are sent, and takes the start sample from the lane samples accepted between the second write's request and two edges after its answer.
 
-Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``cadence_16``, ``cadence_4``, ``cadence_27`` and ``restart``. They are generated files: ``model/make_vectors.py`` rewrites them all, and CI checks that they equal what it writes.
+The first lane sample (*s* = 0) of both lanes comes in the stimulus, so the bench must not drive an ADC valid between reset and the end of the configuration. The demodulator is always ready in a vector case, except in the stalls of its ``restart`` lines. The bench keeps the core clock running after the last stimulus word until every expected output has arrived, or the watchdog fires.
+
+Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``cadence_16``, ``cadence_4``, ``cadence_27``, ``restart``, ``epoch_start`` and ``flush``. They are generated files: ``model/make_vectors.py`` rewrites them all, and CI checks that they equal what it writes.
 
 Surviving mutants
 -----------------
