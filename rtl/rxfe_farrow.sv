@@ -84,7 +84,32 @@ module rxfe_farrow (
   // Slots are at least four edges apart, and every register of the interpolator is reused no sooner
   // than four edges after it was written for the previous output.
   logic [17:1] job;
+  logic [17:1] job_live;
   logic [3:0]  start_pending;
+  logic [3:0]  discard;
+  logic [1:0]  carrier_job;
+  logic [1:0]  carrier1;
+  logic [1:0]  carrier2;
+  logic [1:0]  carrier3;
+  logic [1:0]  carrier4;
+
+  // A carrier that stops or starts drops its jobs in flight, so no output of an old run reaches the
+  // buffer of a new one. Each job is looked up by the carrier register of its stage.
+  assign discard = {4{sample_valid}} & (~carrier_run | carrier_start);
+
+  always_comb begin
+    job_live = job;
+    for (int k = 2; k <= 5; k++)
+      job_live[k] = job[k] & ~discard[carrier_job];
+    for (int k = 6; k <= 8; k++)
+      job_live[k] = job[k] & ~discard[carrier1];
+    for (int k = 9; k <= 11; k++)
+      job_live[k] = job[k] & ~discard[carrier2];
+    for (int k = 12; k <= 14; k++)
+      job_live[k] = job[k] & ~discard[carrier3];
+    for (int k = 15; k <= 17; k++)
+      job_live[k] = job[k] & ~discard[carrier4];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,7 +119,7 @@ module rxfe_farrow (
       read_address <= '0;
       fifo_underflow <= '0;
     end else begin
-      job <= {job[16:1], slot_output};
+      job <= {job_live[16:1], slot_output};
       start_pending <= sample_valid ? carrier_start : 4'b0;
       read_enable <= slot_output | job[1];
       if (sample_valid)
@@ -213,14 +238,9 @@ module rxfe_farrow (
   // multiplier2 still holds 10923 for the previous one, so m waits in multiplier_hold. The carrier
   // follows the same chain to the output.
   logic [15:0] fraction_job;
-  logic [1:0]  carrier_job;
   logic [15:0] multiplier1;
   logic [15:0] multiplier_hold;
   logic [15:0] multiplier2;
-  logic [1:0]  carrier1;
-  logic [1:0]  carrier2;
-  logic [1:0]  carrier3;
-  logic [1:0]  carrier4;
 
   always_ff @(posedge clk) begin
     if (job[1]) begin
@@ -389,7 +409,7 @@ module rxfe_farrow (
       rs_i <= '0;
       rs_q <= '0;
     end else begin
-      rs_valid <= job[17];
+      rs_valid <= job_live[17];
       if (job[17]) begin
         rs_carrier <= carrier4;
         rs_i <= result[1];

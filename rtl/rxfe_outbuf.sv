@@ -3,9 +3,8 @@ module rxfe_outbuf (
   input  logic        clk,
   input  logic        rst_n,
 
-  // discard empties the buffer and drops writes until resume
+  // Empties the buffer and drops a write on the same edge
   input  logic        discard,
-  input  logic        resume,
 
   input  logic        write_valid,
   input  logic [31:0] write_data,
@@ -21,14 +20,13 @@ module rxfe_outbuf (
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
   logic [7:0]  read_pointer_next;
-  logic        stopped;
   logic        full;
   logic        write;
   logic [63:0] macro_read_data;
 
   // A write is refused while the buffer is full, so it never hits the address being read
   assign full = write_pointer == {!read_pointer[7], read_pointer[6:0]};
-  assign write = write_valid && !full && !stopped && !discard;
+  assign write = write_valid && !full && !discard;
   assign read_pointer_next = read_pointer + 8'd1;
 
   // empty is kept in a register, so the stream's read decision starts from flops
@@ -37,10 +35,9 @@ module rxfe_outbuf (
       write_pointer <= '0;
       read_pointer <= '0;
       empty <= 1'b1;
-      stopped <= 1'b1;
       overflow <= 1'b0;
     end else begin
-      overflow <= write_valid && full && !stopped && !discard;
+      overflow <= write_valid && full && !discard;
       if (write)
         write_pointer <= write_pointer + 8'd1;
       if (discard)
@@ -53,10 +50,6 @@ module rxfe_outbuf (
         empty <= write_pointer == read_pointer_next;
       else if (write && !read_enable)
         empty <= 1'b0;
-      if (discard)
-        stopped <= 1'b1;
-      else if (resume)
-        stopped <= 1'b0;
     end
   end
 

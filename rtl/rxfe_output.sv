@@ -24,22 +24,19 @@ module rxfe_output (
 );
 
   logic [3:0]       discard;
-  logic [3:0]       resume;
   logic [3:0]       empty;
   logic [3:0]       read_enable;
   logic [3:0][31:0] read_data;
 
-  // A stopped or restarted carrier loses its buffer at the sample where that is seen. A restart
-  // keeps the buffer closed until the next sample, so words of the old run still in flight are dropped.
+  // A stopped or restarted carrier loses its buffer at the sample where that is seen. The resampler
+  // drops the carrier's jobs in flight at the same sample, so nothing of the old run arrives later.
   assign discard = {4{sample_valid}} & (~carrier_run | carrier_start);
-  assign resume = {4{sample_valid}} & carrier_run & ~carrier_start;
 
   for (genvar c = 0; c < 4; c++) begin : buffer
     rxfe_outbuf outbuf (
       .clk        (clk),
       .rst_n      (rst_n),
       .discard    (discard[c]),
-      .resume     (resume[c]),
       .write_valid(rs_valid && rs_carrier == 2'(c)),
       .write_data ({rs_i, rs_q}),
       .read_enable(read_enable[c]),
