@@ -10,7 +10,6 @@ module rxfe_elastic (
 
   input  logic             hb_valid,
   input  logic [1:0]       hb_carrier,
-  input  logic             hb_first,
   input  logic [15:0]      hb_i,
   input  logic [15:0]      hb_q,
 
@@ -46,7 +45,7 @@ module rxfe_elastic (
       full[c] = (write_count[c] - read_position[c] + 6'd1) >= 6'd33;
   end
 
-  assign arrival = hb_valid & (hb_first | accept[hb_carrier]);
+  assign arrival = hb_valid & accept[hb_carrier];
   assign arrival_write = arrival & ~full[hb_carrier];
 
   // Counts seen by the current slot
@@ -61,6 +60,9 @@ module rxfe_elastic (
   assign slot_arrival = sample_phase[2] & arrival_write & (hb_carrier == sample_phase[1:0]);
 
   // Per-carrier state
+  // A carrier takes words from the first lane sample of its run that has an HB2 output (phase c + 4).
+  // Words of an earlier run come from samples at least eight before it, so they have all arrived by
+  // then and are dropped, however soon the restart came.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept <= '0;
@@ -70,12 +72,12 @@ module rxfe_elastic (
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (sample_valid && (carrier_start[c] || !carrier_run[c])) begin
-          accept[c] <= 1'b0;
+          accept[c] <= carrier_run[c] && sample_phase == {1'b1, 2'(c)};
           write_count[c] <= '0;
           visible_count[c] <= '0;
           previous[c] <= '0;
         end else begin
-          if (hb_valid && hb_first && hb_carrier == 2'(c))
+          if (sample_valid && sample_phase == {1'b1, 2'(c)})
             accept[c] <= 1'b1;
           if (arrival_write && hb_carrier == 2'(c)) begin
             write_count[c] <= write_count[c] + 6'd1;

@@ -65,7 +65,6 @@ module rxfe_lane
   logic        hb_valid;
   logic [1:0]  hb_carrier;
   logic [2:0]  hb_phase;
-  logic        hb_first;
   logic [15:0] hb_i;
   logic [15:0] hb_q;
 
@@ -134,7 +133,7 @@ module rxfe_lane
     .hb_valid   (hb_valid),
     .hb_carrier (hb_carrier),
     .hb_phase   (hb_phase),
-    .hb_first   (hb_first),
+    .hb_first   (),
     .hb_i       (hb_i),
     .hb_q       (hb_q)
   );
@@ -158,7 +157,6 @@ module rxfe_lane
     .hb_valid      (hb_valid),
     .hb_carrier    (hb_carrier),
     .hb_phase      (hb_phase),
-    .hb_first      (hb_first),
     .hb_i          (hb_i),
     .hb_q          (hb_q),
     .rs_valid      (rs_valid),

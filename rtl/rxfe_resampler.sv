@@ -22,7 +22,6 @@ module rxfe_resampler (
   input  logic             hb_valid,
   input  logic [1:0]       hb_carrier,
   input  logic [2:0]       hb_phase,
-  input  logic             hb_first,
   input  logic [15:0]      hb_i,
   input  logic [15:0]      hb_q,
 
@@ -51,7 +50,6 @@ module rxfe_resampler (
     .carrier_run  (carrier_run),
     .hb_valid     (hb_valid),
     .hb_carrier   (hb_carrier),
-    .hb_first     (hb_first),
     .hb_i         (hb_i),
     .hb_q         (hb_q),
     .read_position(read_position),
