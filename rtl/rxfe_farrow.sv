@@ -21,6 +21,7 @@ module rxfe_farrow (
   input  logic [1:0]       load_carrier,
   input  logic [47:0]      load_rate,
   input  logic [31:0]      load_rate_ramp,
+  input  logic             load_lost,
 
   input  logic [3:0][5:0]  slot_count,
   input  logic             slot_arrival,
@@ -211,7 +212,7 @@ module rxfe_farrow (
         end
 
         // A load on the update edge replaces the accumulated rate
-        if (load_valid && load_carrier == 2'(c)) begin
+        if (load_valid && !load_lost && load_carrier == 2'(c)) begin
           rate[c] <= load_rate;
           ramp[c] <= load_rate_ramp;
         end else if (start_pending[c]) begin

@@ -44,6 +44,7 @@ module rxfe_lane
   logic [2:0] sample_phase;
   logic [3:0] carrier_start;
   logic [3:0] carrier_run;
+  logic       load_lost;
 
   // Mixer to CIC
   logic        mix_valid;
@@ -89,6 +90,7 @@ module rxfe_lane
     .load_carrier  (load_carrier),
     .load_freq     (load_freq),
     .load_freq_ramp(load_freq_ramp),
+    .load_lost     (load_lost),
     .adc_early     (adc_early),
     .sample_valid  (sample_valid),
     .sample_phase  (sample_phase),
@@ -154,6 +156,7 @@ module rxfe_lane
     .load_carrier  (load_carrier),
     .load_rate     (load_rate),
     .load_rate_ramp(load_rate_ramp),
+    .load_lost     (load_lost),
     .hb_valid      (hb_valid),
     .hb_carrier    (hb_carrier),
     .hb_phase      (hb_phase),

@@ -23,6 +23,9 @@ module rxfe_mixer (
   input  logic [47:0]       load_freq,
   input  logic [31:0]       load_freq_ramp,
 
+  // The load falls in its carrier's start window, and the resampler drops it too
+  output logic              load_lost,
+
   // One-cycle pulse after the edge at which a too-soon valid was dropped
   output logic              adc_early,
 
@@ -131,13 +134,13 @@ module rxfe_mixer (
   logic [31:0]      head_phase;
   logic [47:0]      head_freq;
   logic [1:0]       load_position;
-  logic             load_lost;
 
   assign head_phase = ring_phase[0] + ring_freq[0][47:16];
   assign head_freq = ring_freq[0] + {{16{ring_ramp[0][31]}}, ring_ramp[0]};
 
-  // A started carrier already holds its INIT values, and loads that land before its first update must be lost
-  assign load_lost = slot_active && carrier_start[load_carrier] && slot < load_carrier;
+  // A starting carrier loses every load up to its own update edge and up to the resampler's start on
+  // t(s) + 2, whichever is later, so both loops start from their INIT values or both take the load.
+  assign load_lost = slot_active && carrier_start[load_carrier] && (slot <= load_carrier || slot == 2'd1);
   assign load_position = slot_active ? load_carrier - slot - 2'd1 : load_carrier;
 
   always_comb begin

@@ -18,6 +18,7 @@ module rxfe_resampler (
   input  logic [1:0]       load_carrier,
   input  logic [47:0]      load_rate,
   input  logic [31:0]      load_rate_ramp,
+  input  logic             load_lost,
 
   input  logic             hb_valid,
   input  logic [1:0]       hb_carrier,
@@ -76,6 +77,7 @@ module rxfe_resampler (
     .load_carrier  (load_carrier),
     .load_rate     (load_rate),
     .load_rate_ramp(load_rate_ramp),
+    .load_lost     (load_lost),
     .slot_count    (slot_count),
     .slot_arrival  (slot_arrival),
     .read_position (read_position),
