@@ -45,6 +45,9 @@ module rxfe_elastic (
       full[c] = (write_count[c] - read_position[c] + 6'd1) >= 6'd33;
   end
 
+  // A carrier takes words from the first lane sample of its run that has an HB2 output (phase c + 4).
+  // Words of an earlier run come from samples at least eight before it, so they have all arrived by
+  // then and are dropped, however soon the restart came.
   assign arrival = hb_valid & accept[hb_carrier];
   assign arrival_write = arrival & ~full[hb_carrier];
 
@@ -60,9 +63,6 @@ module rxfe_elastic (
   assign slot_arrival = sample_phase[2] & arrival_write & (hb_carrier == sample_phase[1:0]);
 
   // Per-carrier state
-  // A carrier takes words from the first lane sample of its run that has an HB2 output (phase c + 4).
-  // Words of an earlier run come from samples at least eight before it, so they have all arrived by
-  // then and are dropped, however soon the restart came.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept <= '0;
