@@ -7,7 +7,7 @@ LAYOUT_DB ?= build/rxfe/6_final.odb
 LAYOUT_WORK ?= build/layout_checks
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
-.PHONY: route-eco-case help ci signoff vectors model-test bench mutants mutant-proofs mutant-cases fourstate check-floorplan scan-shift check-layout layout-cases
+.PHONY: route-eco-case help ci signoff vectors model-test bench mutants mutant-proofs mutant-cases fourstate reset-check check-floorplan scan-shift check-layout layout-cases
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -18,6 +18,7 @@ help:
 	@echo "make mutant-proofs   HB2 survivors proved equivalent, and the miter's two failing cases"
 	@echo "make mutant-cases    bench group on patched scratch copies: the read enable caught, the same-edge arrival not"
 	@echo "make fourstate       four-state reset simulation in Icarus"
+	@echo "make reset-check     no asynchronous clear or set, and each reset port into synchronizers only"
 	@echo "make synth | floorplan | pdn | place | picture   the flow, stage by stage"
 	@echo "make check-floorplan floorplan and scan check on the placed database, and its failing cases"
 	@echo "make scan-shift      shift a pattern through every chain of the placed netlist"
@@ -59,6 +60,11 @@ fourstate:
 	bash scripts/fourstate.sh
 	! bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv > build/fourstate/bad_case.log
 	grep -q "^FOURSTATE FAIL: [0-9]* unknown control outputs" build/fourstate/bad_case.log
+
+reset-check:
+	python3 scripts/reset_check.py
+	! python3 scripts/reset_check.py tests/cases/reset_check_bad/rxfe_reset_sync.sv > build/reset_check/bad_case.log
+	grep -q "^RESET CHECK FAIL: [0-9]* reset paths" build/reset_check/bad_case.log
 
 check-floorplan:
 	$(MAKE) -f tests/cases/scan_floorplan.mk DB=$(PLACED) check-floorplan case-layout case-settings

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases on the second edge
+// Reset synchronizer: asserts and releases on the second edge
 module rxfe_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
@@ -9,14 +9,11 @@ module rxfe_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The port is sampled like any other asynchronous level, with no asynchronous clear, so
+  // every register behind sync_rst_n sees the assertion on the same edge as the release.
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
   end
 
   // Scan takes the reset straight from the port
