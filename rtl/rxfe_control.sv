@@ -74,7 +74,7 @@ module rxfe_control (
   rxfe_ring ring (
     .clk           (ring_clk),
     .rst_n         (ring_reset_n),
-    .crossing_rst_n(ring_crossing_rst_n),
+    .core_rst_n    (core_reset_in_ring_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),
