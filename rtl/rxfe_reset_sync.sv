@@ -9,8 +9,8 @@ module rxfe_reset_sync (
   logic stage1;
   logic stage2;
 
-  // The port is sampled like any other asynchronous level, with no asynchronous clear, so
-  // every register behind sync_rst_n sees the assertion on the same edge as the release.
+  // The port is sampled like any other asynchronous level, with no asynchronous clear, so the
+  // assertion reaches every register behind sync_rst_n on one clock edge, as the release does.
   always_ff @(posedge clk) begin
     stage1 <= async_rst_n;
     stage2 <= stage1;
