@@ -44,6 +44,7 @@ module rxfe_lane
   logic [2:0] sample_phase;
   logic [3:0] carrier_start;
   logic [3:0] carrier_run;
+  logic       load_lost;
 
   // Mixer to CIC
   logic        mix_valid;
@@ -65,7 +66,6 @@ module rxfe_lane
   logic        hb_valid;
   logic [1:0]  hb_carrier;
   logic [2:0]  hb_phase;
-  logic        hb_first;
   logic [15:0] hb_i;
   logic [15:0] hb_q;
 
@@ -90,6 +90,7 @@ module rxfe_lane
     .load_carrier  (load_carrier),
     .load_freq     (load_freq),
     .load_freq_ramp(load_freq_ramp),
+    .load_lost     (load_lost),
     .adc_early     (adc_early),
     .sample_valid  (sample_valid),
     .sample_phase  (sample_phase),
@@ -134,7 +135,7 @@ module rxfe_lane
     .hb_valid   (hb_valid),
     .hb_carrier (hb_carrier),
     .hb_phase   (hb_phase),
-    .hb_first   (hb_first),
+    .hb_first   (),
     .hb_i       (hb_i),
     .hb_q       (hb_q)
   );
@@ -155,10 +156,10 @@ module rxfe_lane
     .load_carrier  (load_carrier),
     .load_rate     (load_rate),
     .load_rate_ramp(load_rate_ramp),
+    .load_lost     (load_lost),
     .hb_valid      (hb_valid),
     .hb_carrier    (hb_carrier),
     .hb_phase      (hb_phase),
-    .hb_first      (hb_first),
     .hb_i          (hb_i),
     .hb_q          (hb_q),
     .rs_valid      (rs_valid),

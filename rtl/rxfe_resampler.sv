@@ -18,11 +18,11 @@ module rxfe_resampler (
   input  logic [1:0]       load_carrier,
   input  logic [47:0]      load_rate,
   input  logic [31:0]      load_rate_ramp,
+  input  logic             load_lost,
 
   input  logic             hb_valid,
   input  logic [1:0]       hb_carrier,
   input  logic [2:0]       hb_phase,
-  input  logic             hb_first,
   input  logic [15:0]      hb_i,
   input  logic [15:0]      hb_q,
 
@@ -51,7 +51,6 @@ module rxfe_resampler (
     .carrier_run  (carrier_run),
     .hb_valid     (hb_valid),
     .hb_carrier   (hb_carrier),
-    .hb_first     (hb_first),
     .hb_i         (hb_i),
     .hb_q         (hb_q),
     .read_position(read_position),
@@ -78,6 +77,7 @@ module rxfe_resampler (
     .load_carrier  (load_carrier),
     .load_rate     (load_rate),
     .load_rate_ramp(load_rate_ramp),
+    .load_lost     (load_lost),
     .slot_count    (slot_count),
     .slot_arrival  (slot_arrival),
     .read_position (read_position),
