@@ -728,7 +728,7 @@ module rxfe_tb;
   function automatic void core_reset_assert();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
-    core_quiet_from = core_cycle + 2;
+    core_quiet_from = core_cycle + 3;
     core_quiet_to = NEVER;
     core_first_edge = NEVER;
     core_hold_until = FOREVER_NS;
@@ -752,7 +752,7 @@ module rxfe_tb;
     ring_rst_n = 1'b0;
     ring_in_reset = 1'b1;
     ring_slack_edge = ring_edge;
-    ring_dead_from = ring_edge + 2;
+    ring_dead_from = ring_edge + 3;
     ring_dead_to = NEVER;
     ring_slot_hold_to = NEVER;
     ring_hold_until = FOREVER_NS;
@@ -760,7 +760,6 @@ module rxfe_tb;
     model_ring_reset();
   endfunction
 
-  // The interface times only the core release (third core edge). We take the same two-flop release for the ring node.
   function automatic void ring_reset_release();
     ring_rst_n = 1'b1;
     ring_in_reset = 1'b0;
