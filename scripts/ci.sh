@@ -29,6 +29,8 @@ step "signoff lock, design, bench" signoff_ok build/ci/bench.log -j "$threads" -
 step "signoff coverage, mutants" signoff_ok build/ci/mutants.log -j "$threads" --only coverage,mutants --out build/signoff/ci_mutants
 step "four-state reset simulation" bash scripts/fourstate.sh
 step "four-state check fails on its bad case" bash -c '! bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv > build/ci/fourstate_bad.log && grep -q "^FOURSTATE FAIL: [0-9]* unknown control outputs" build/ci/fourstate_bad.log'
+step "reset structure check" python3 scripts/reset_check.py
+step "reset check fails on its bad case" bash -c '! python3 scripts/reset_check.py tests/cases/reset_check_bad/rxfe_reset_sync.sv > build/ci/reset_check_bad.log && grep -q "^RESET CHECK FAIL: [0-9]* reset paths" build/ci/reset_check_bad.log'
 step "flow through global placement" flow_result
 step "kit-update scripts fail on their bad inputs" make eco-kit-cases
 step "signoff early on the placed database" signoff_ok build/ci/early.log -j "$threads" --early build/rxfe/4_1_global_place.odb --out build/signoff/ci_early
