@@ -66,8 +66,9 @@ set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# The raw resets are asynchronous. They clear the reset synchronizers at once
-# (and in test mode drive the register resets directly), so they get a bound and no hold check.
+# The raw resets are asynchronous. In functional mode they feed only the reset
+# synchronizers' first stages, and in test mode they drive the register resets
+# directly, so they get a bound and no hold check.
 set_max_delay $reset_bound -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

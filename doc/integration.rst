@@ -324,7 +324,7 @@ Resets and modes
      - 1
      - both 10 ns
 
-Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. Either may be asserted alone while the other domain runs. Each must be held low for at least 8 ``ring_clk`` cycles (40 ns). The length covers the synchronizers of both resets in the other domain and the core pipeline flush, so both clocks must run while a reset is held. The core handles accesses from the third ``core_clk`` edge after ``core_rst_n`` rises, and the ring node from the third ``ring_clk`` edge after ``ring_rst_n`` rises. What each reset clears is listed in :doc:`interface` (Resets).
+Both resets are active low and asynchronous at the port. Each is sampled by a two-flop synchronizer in every domain that it reaches, so it takes effect on the third edge of that domain's clock after the port falls and is released on the third edge after it rises. Either may be asserted alone while the other domain runs. Each must be held low for at least 8 ``ring_clk`` cycles (40 ns). The length covers the synchronizers of both resets in the other domain and the core pipeline flush, so both clocks must run while a reset is held. The core handles accesses from the third ``core_clk`` edge after ``core_rst_n`` rises, and the ring node from the third ``ring_clk`` edge after ``ring_rst_n`` rises. What each reset clears is listed in :doc:`interface` (Resets).
 
 The top drives the resets as asynchronous signals. The block bounds its own paths from the reset pins to one core period in functional mode (5 ns in shift) and checks no hold on them, and the model keeps that bound as setup arcs on the reset pins.
 

@@ -141,7 +141,7 @@ Stream n carries the four carriers of antenna n, and lane n is the logic between
 Resets
 ------
 
-Both resets are asynchronous at the port and are released inside the block in step with their own clock. Either may be asserted alone while the other domain runs.
+Both resets are asynchronous at the port. Inside the block each port is sampled by a two-flop synchronizer in every domain that it reaches, so a reset is asserted and released in step with that domain's clock, and both clocks must run while a reset is held. Either reset may be asserted alone while the other domain runs.
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +152,22 @@ Both resets are asynchronous at the port and are released inside the block in st
      - Keeps
    * - ``core_rst_n``
      - every core register, the core half of the ring crossing, segment staging, contexts, histories, FIFOs, output buffers, status
-     - ring node forwarding, the transit stages
+     - ring node forwarding, the ring node's count of unanswered requests, the transit stages
    * - ``ring_rst_n``
-     - the ring node, the ring half of the crossing, and through its synchronized copy the core half of the crossing and the segment staging
-     - every other core register, the datapath and the transit stages
+     - the ring node's registers, the ring half of the crossing, and through its synchronized copy the core half of the crossing and the segment staging
+     - the ring node's count of unanswered requests, every other core register, the datapath and the transit stages
 
 Neither reset clears the schedule memories. After power-up they hold unknown values until a segment is committed.
 
-Each reset must be held low for at least 8 ``ring_clk`` cycles (40 ns). This covers the two-flop synchronizers of both resets in the other domain, so that both halves of the crossing are in reset together, and it is far longer than the core pipeline flush (44 core cycles against at most 40 cycles of pipeline). While a reset is asserted, and until its synchronized release, its domain accepts nothing:
+Each reset must be held low for at least 8 ``ring_clk`` cycles (40 ns). This covers the two-flop synchronizers of both resets in the other domain, so that both halves of the crossing are in reset together, and it is far longer than the core pipeline flush (44 core cycles against at most 40 cycles of pipeline).
 
-* ``adcN_valid``, ``epoch_strobe`` and ``demN_ready`` are ignored and ``demN_valid`` is low, while the core is in reset.
-* A ring request addressed to this node is answered as not accepted if either domain is in reset at any time between the request and its answer (see below).
-* ``ring_out_valid`` is low while the ring node is in reset, and ring words that arrive then are lost.
+A reset takes effect in a domain on the third edge of that domain's clock after the port falls, and the domain is out of reset from the third edge after the port rises. When the port changes within the setup and hold window of the first edge, either may come one edge later. From the edge at which a reset takes effect until its release, its domain accepts nothing:
 
-The first core edge at which the core is out of reset is the third ``core_clk`` edge after ``core_rst_n`` rises, and the ring node is out of reset from the third ``ring_clk`` edge after ``ring_rst_n`` rises. An access in that cycle or later is handled normally. The transit stages have no reset and keep moving through either reset.
+* ``adcN_valid``, ``epoch_strobe`` and ``demN_ready`` are ignored while the core is in reset. ``demN_valid`` goes low on the third ``core_clk`` edge after ``core_rst_n`` falls. A sample shown with ``demN_ready`` high on that edge or an earlier one is taken. ADC samples and strobes on the first two edges are accepted and then discarded by the reset.
+* ``ring_out_valid`` goes low on the third ``ring_clk`` edge after ``ring_rst_n`` falls, and ring words that would leave on that edge or later, until the release, are lost.
+* A ring request addressed to this node is answered as not accepted if either domain is in reset at any time between the request and its answer (see Ring for the exact edges).
+
+The first core edge at which the core is out of reset is the third ``core_clk`` edge after ``core_rst_n`` rises, and the ring node is out of reset from the third ``ring_clk`` edge after ``ring_rst_n`` rises. An access in that cycle or later is handled normally. A ring request that the node samples from ``ring_in`` on the third ``ring_clk`` edge after either reset rises, or later, is carried out normally, whichever domain was reset. The transit stages have no reset and keep moving through either reset.
 
 Transit path
 ------------
@@ -226,10 +228,15 @@ The ring is a daisy chain of nodes on ``ring_clk``. Every word that enters on ``
 
 A master that sends a request (write or read) to this node must later send one response slot with the same node and address. The node answers requests in order: each response slot addressed to node 10 is taken by the oldest request still unanswered, and leaves as a response word (kind 3) with the same node and address, the accepted bit, and for an accepted read the register's value (0 otherwise). The slot must come at least 8 ``ring_clk`` edges after its request. At most 32 requests may be unanswered at once. Requests of any kind may follow each other on consecutive edges.
 
+The node keeps its count of unanswered requests through a reset of either domain alone. It counts every request and slot addressed to it as it arrives on ``ring_in``, also while either domain is in reset, so later slots are still paired with the right requests. A slot that arrives while the node is in reset is lost, but it still takes its request as not accepted. A slot sent again for that request is then taken by the next request, or answered as not accepted when no request is waiting.
+
+After both resets have been low together, as at power-up, the node keeps no record of older requests. A master that still sends slots for them must send them before its next request to the node, and they are then answered as not accepted. The record is cleared when both ports are low together for at least 2 ``ring_clk`` cycles (10 ns), and it is kept when one reset rises at least one ``ring_clk`` cycle before the other falls. A shorter overlap may do either.
+
 A request is accepted when the core has carried it out, and only then. The answer is "not accepted" when:
 
 * the register address is not in the map, or the write is a rejected segment commit;
-* either domain was in reset at any time between the request and its answer, so that the request or its answer was lost in the crossing;
+* either domain was in reset at any time between the request and its answer, so that the request or its answer was lost in the crossing. A write answered as not accepted for this reason may still have been carried out. Counted in edges at which the node samples ``ring_in``, a slot on the first ``ring_clk`` edge after a reset port falls is answered as if there were no reset, one on the second edge may be answered either way, and from the third edge every slot for an earlier request is answered as not accepted (or lost, in a ring reset). A request on the first ``ring_clk`` edge after a reset port rises is answered as not accepted, one on the second edge may be answered either way, and from the third edge requests are handled normally;
+* the request found the crossing's request FIFO full, which happens only when more than 32 requests are unanswered or the 8-edge spacing is broken. Every older request still unanswered is then answered as not accepted too, and a write among them may still have been carried out;
 * the slot arrives before the core's answer has crossed back (only if the 8-edge spacing is broken; the late answer is then discarded);
 * no request is waiting for the slot.
 
@@ -367,7 +374,7 @@ Default ``HB1_COEF`` values, in units of 2\ :sup:`-16`:
 Segment writes
 --------------
 
-A segment is ten 16-bit words: words 0 to 4 are the NCO fields (F bits 47:0 in words 0 to 2, G bits 31:0 in words 3 and 4) and words 5 to 9 the delay fields (R in words 5 to 7, Q in words 8 and 9), low word first. Each ``SEG_DATA`` word has a received flag, set when the word is written. A write to ``SEG_COMMIT`` with all ten flags set writes both schedule memories at ``SEG_ADDR`` in one cycle and is accepted. With any flag clear, nothing is written, ``SEG_REJECTED`` is set and the commit is not accepted. All ten flags are cleared after every commit, accepted or not, and by core reset. A ring reset (through its synchronized copy in the core) clears the flags and the staged words, while ``SEG_ADDR`` keeps its value. So a segment is never written from words of two different bursts.
+A segment is ten 16-bit words: words 0 to 4 are the NCO fields (F bits 47:0 in words 0 to 2, G bits 31:0 in words 3 and 4) and words 5 to 9 the delay fields (R in words 5 to 7, Q in words 8 and 9), low word first. Each ``SEG_DATA`` word has a received flag, set when the word is written. A write to ``SEG_COMMIT`` with all ten flags set writes both schedule memories at ``SEG_ADDR`` in one cycle and is accepted. With any flag clear, nothing is written, ``SEG_REJECTED`` is set and the commit is not accepted. All ten flags are cleared after every commit, accepted or not, and by core reset. A ring reset (through its synchronized copy in the core) clears the flags and the staged words, while ``SEG_ADDR`` keeps its value. So a segment is never written from words of two different bursts. A commit that the schedule grants on the first or second ``core_clk`` edge after either reset port falls is still written whole from the staged words, on the edge at which the reset takes effect, and it is answered as not accepted. A reset never causes a write from cleared or partly cleared staging words.
 
 An epoch read and a commit write meet on the single-port schedule memories when they fall in one cycle. The epoch read goes first and the commit is written in the next cycle in which no epoch read is due. A strobe for the carrier and segment being committed in that cycle therefore loads the old segment.
 

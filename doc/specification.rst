@@ -176,7 +176,11 @@ Ring crossing
 
 The ring node works on ``ring_clk``. It forwards every word with a latency of two edges, posts requests for this node into an asynchronous FIFO with Gray-coded pointers (32 entries, deep enough for a whole segment burst of twelve words and more), and takes answers back through a second such FIFO of 8 entries. The core takes a request only when an answer entry is free, so a full answer FIFO always holds the answer that the next slot needs at its head. The core carries each request out in the registers and pushes an answer with the accepted bit. The node fills the response slots in order from the answer FIFO.
 
-Each half of the crossing is held in reset while its own reset, or the synchronized copy of the other domain's reset, is asserted. The minimum reset length of 8 ring cycles makes sure that both halves are in reset together. A request that the node has posted, but whose answer is lost because the crossing was reset, is answered as not accepted, since the node's count of open requests is cleared too, and a slot with no open request is answered as not accepted.
+Each half of the crossing is held in reset while its own reset, or the synchronized copy of the other domain's reset, is asserted. Both copies are flip-flop outputs, and the core half enters reset first and leaves it first under either reset, so every request that the ring half has posted before it enters reset is dropped or answered before the crossing runs again. The minimum reset length of 8 ring cycles keeps both halves in reset together for at least 20 ns.
+
+The node keeps a record of unanswered requests that outlives a reset of either domain alone: the number of open requests, the number of the oldest of them that are to be answered as not accepted, and the number of late answers to drop from the answer FIFO. Every request for the node is counted as it arrives on ``ring_in``, whatever the reset state, through a valid register that has no reset. A request that arrives while either reset is seen in the ring domain is counted as one to refuse and is not posted. When either reset is seen, every open request becomes one to refuse and the late count is cleared, since the crossing's reset empties the answer FIFO. A slot takes the oldest open request. A refused one is answered as not accepted without reading the answer FIFO, and any other takes the FIFO's head, or goes late when its answer has not crossed back yet. A slot that arrives while the node is in reset is lost but still retires its request. Refusals can only be counted from the oldest request, so a request that finds the request FIFO full turns every open request into one to refuse, and the answers of those already posted are dropped like late ones.
+
+The record cannot survive power-up, because gate-level simulation starts from random flop states and must be deterministic after reset. It is cleared on every ring edge at which both synchronized resets are asserted, which happens when both ports are low together for at least 2 ring cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -197,7 +201,7 @@ Clocks, resets and modes
      - 5.0 ns
      - ring node, ring half of the crossing
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. All other flip-flops are reset synchronously, because the kit's scan flip-flops have no asynchronous reset. In test mode the synchronizers are bypassed, so that the resets come straight from the ports during scan.
+Each reset port is sampled on the D input of a two-flop synchronizer in each domain, with no asynchronous clear, so every internal reset is a flip-flop output that is asserted and released on an edge of its clock. No flip-flop in the block has an asynchronous clear or set. The kit's scan flip-flops have none, and a reset that asserted asynchronously could reach the segment staging words and the schedule's memory write on different core edges and write a segment from cleared words. ``make reset-check`` checks this structure on the RTL with ``test_mode`` low. In test mode the synchronizers are bypassed, so that the resets come straight from the ports during scan.
 
 .. list-table::
    :header-rows: 1

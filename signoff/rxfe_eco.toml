@@ -107,13 +107,13 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["control.ring_reset_in_core.stage1", "control.ring_reset_in_core.stage2", "ring_reset_sync.stage1", "ring_reset_sync.stage2"]
+to = ["control.ring_reset_in_core.stage1", "ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-stage reset synchronizer in each domain"
+reason = "sampled on the D input of a two-stage synchronizer in each domain, with no asynchronous clear, so the internal reset asserts and releases on a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["control.core_reset_in_ring.stage1", "control.core_reset_in_ring.stage2", "core_reset_sync.stage1", "core_reset_sync.stage2"]
+to = ["control.core_reset_in_ring.stage1", "core_reset_sync.stage1"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-stage reset synchronizer in each domain"
+reason = "sampled on the D input of a two-stage synchronizer in each domain, with no asynchronous clear, so the internal reset asserts and releases on a clock edge"
