@@ -182,9 +182,9 @@ A lane accepts a sample at edge *t* when ``adcN_valid`` is high at *t*, the core
 Demodulator streams
 -------------------
 
-A stream moves a sample on each edge at which ``demN_valid`` and ``demN_ready`` are both high. Once ``demN_valid`` is high, it and ``demN_i``, ``demN_q`` and ``demN_carrier`` hold until that edge. The stream serves its four output buffers round robin: after a sample of carrier c, the next one comes from the first non-empty buffer among c+1, c+2, c+3 and c (modulo 4). Order within a carrier is always kept; the interleave of carriers depends on timing and is not checked bit for bit. A stream that holds a backlog moves a sample on every edge at which ``demN_ready`` is high, as long as ready is high on at most two edges in three.
+A stream moves a sample on each edge at which ``demN_valid`` and ``demN_ready`` are both high. Once ``demN_valid`` is high, it and ``demN_i``, ``demN_q`` and ``demN_carrier`` hold until that edge. The stream serves its four output buffers round robin: after a sample of carrier c, the next one comes from the first non-empty buffer among c+1, c+2, c+3 and c (modulo 4). The output of the resampler slot of lane sample *s* is shown on ``demN_*`` from edge *t(s)* + 21, when no other sample is ahead of it on its stream, so it can be taken on edge *t(s)* + 22 at the earliest. The stream reads one sample ahead of ``demN_*``. It picks the buffer that follows carrier c in the first cycle after the read of c's sample in which at most one sample is shown or waiting and a buffer holds a sample. This can be one cycle before c's sample is shown, and a buffer that fills after the pick waits one turn. Order within a carrier is always kept; the interleave of carriers depends on timing and is not checked bit for bit. A stream that holds a backlog moves a sample on every edge at which ``demN_ready`` is high, as long as ready is high on at most two edges in three.
 
-Each output buffer holds 128 samples. A resampler output for a carrier whose buffer is full is dropped and sets the carrier's sticky ``OUTBUF_OVERFLOW`` flag. The samples already buffered are delivered in order, and delivery then goes on with the first output that found space.
+Each output buffer holds 128 samples, besides at most two that the stream has already read from it (the one shown on ``demN_*`` and one waiting). A resampler output for a carrier whose buffer is full is dropped and sets the carrier's sticky ``OUTBUF_OVERFLOW`` flag. The samples already buffered are delivered in order, and delivery then goes on with the first output that found space.
 
 Epoch strobe
 ------------
@@ -196,7 +196,7 @@ Each edge at which ``epoch_strobe`` is high and the core is out of reset is one 
 
 The load writes only the programmed fields: frequency F and frequency ramp G of the mixer, rate R and rate ramp Q of the resampler. The accumulated fields (phase, position) always come from the loop's own update. A loop update that happens on edge *L* itself uses the old programmed fields for its accumulation, and the loaded values replace its new programmed fields. An update after *L* uses the loaded values.
 
-A strobe for a disabled carrier loads its contexts all the same; enabling the carrier later overwrites them from the initial-value registers.
+A strobe for a disabled carrier loads its contexts all the same, and enabling the carrier later overwrites them from the initial-value registers. A load that falls in a starting carrier's start window is lost in both loops (see Carrier enable).
 
 Ring
 ----
@@ -381,6 +381,8 @@ An epoch read and a commit write meet on the single-port schedule memories when 
 Carrier enable
 --------------
 
-A 0-to-1 change of a carrier's ``ENABLE`` bit starts the carrier at the first lane sample accepted at least two edges after the write takes effect in the core. That sample is the carrier's sample 0: its mixer context is set from ``INIT_PHASE``, ``INIT_FREQ`` and ``INIT_FREQ_RAMP``, its resampler context from ``INIT_DELAY``, ``INIT_RATE`` and ``INIT_RATE_RAMP``, and its CIC, halfband histories, elastic FIFO and output buffer start empty (histories read as zero). Clearing the bit stops the carrier at the next lane sample. Its buffered outputs are discarded, except a sample already shown on ``demN_*``, which stays until it is taken.
+A 0-to-1 change of a carrier's ``ENABLE`` bit starts the carrier at the first lane sample accepted at least two edges after the write takes effect in the core. That sample is the carrier's sample 0: its mixer context is set from ``INIT_PHASE``, ``INIT_FREQ`` and ``INIT_FREQ_RAMP``, its resampler context from ``INIT_DELAY``, ``INIT_RATE`` and ``INIT_RATE_RAMP``, and its CIC, halfband histories, elastic FIFO and output buffer start empty (histories read as zero). Clearing the bit stops the carrier at the first lane sample accepted at least two edges after the write takes effect in the core, and at that sample its buffered outputs are discarded, except a sample already shown on ``demN_*``, which stays until it is taken. Until then the stream may still deliver them. Outputs that are still being computed at that sample are discarded as well. So after a stop and a restart, however close together, the first sample delivered for the carrier after the one on display is output 0 of the new run.
+
+An epoch load for the carrier on edge *L* reaches a lane's mixer and resampler only if *L* > *t(s*\ :sub:`0`\ *)* + 1 + max(1, c), where *s*\ :sub:`0` is the carrier's sample 0 in that lane. A load on or before that edge, from the 0-to-1 change on, is lost in both loops of that lane, which start from the initial values.
 
 Because a ring write reaches the core after an uncertain crossing delay, a testbench that needs to know a carrier's first sample enables it while the ADC is idle.

@@ -88,7 +88,7 @@ Sample *s* of a lane is accepted at edge *t(s)* (see :doc:`interface`). Everythi
 
 The CIC and halfband outputs are computed at the lane sample given. Their results reach the next stage a fixed number of cycles later, which is free to the implementation as long as every lane sample's work fits in four cycles. The HB2 output of sample *s* must be in the elastic FIFO by edge *t(s + 8)* + 2.
 
-A carrier starts at its sample 0, lane sample *s*\ :sub:`0`, and stops when its enable is cleared (:doc:`interface`). Before its start all of a carrier's states and histories are zero.
+A carrier starts at its sample 0, lane sample *s*\ :sub:`0`, and stops when its enable is cleared (:doc:`interface`). Before its start all of a carrier's states and histories are zero. When a carrier stops or starts, the lane drops the work of its earlier run that is still on its way, so the outputs of a run depend only on the lane samples from its own sample 0 and on the loads that reach it.
 
 Mixer
 -----
@@ -104,7 +104,7 @@ For input sample x = (x\ :sub:`I`, x\ :sub:`Q`) the mixer takes a = P[31:22], S 
 
 which always fit in 16 bits (|y| ≤ 11586), so no saturation is needed. The context then updates: P ← (P + F[47:16]) mod 2\ :sup:`32` and F ← (F + G) mod 2\ :sup:`48`, with G sign-extended.
 
-The update of carrier c for sample *s* happens on edge *t(s)* + 1 + c. An epoch load on edge *L* (see :doc:`interface`) is merged with it as follows. If the update is before *L*, it uses the old F and G. If it is on *L*, P is updated with the old F, and F and G take the loaded values instead of F + G. If it is after *L*, it uses the loaded values. At the carrier's sample 0 the context is first taken from ``INIT_PHASE``, ``INIT_FREQ`` and ``INIT_FREQ_RAMP``, so loads before that edge are lost, while a load on that same edge replaces F and G as above.
+The update of carrier c for sample *s* happens on edge *t(s)* + 1 + c. An epoch load on edge *L* (see :doc:`interface`) is merged with it as follows. If the update is before *L*, it uses the old F and G. If it is on *L*, P is updated with the old F, and F and G take the loaded values instead of F + G. If it is after *L*, it uses the loaded values. At the carrier's sample 0 the context is taken from ``INIT_PHASE``, ``INIT_FREQ`` and ``INIT_FREQ_RAMP``, and its first update, on *t(s*\ :sub:`0`\ *)* + 1 + c, starts from these values. The resampler takes its start context on *t(s*\ :sub:`0`\ *)* + 2, so both loops share one start window, which ends on edge *t(s*\ :sub:`0`\ *)* + 1 + max(1, c). A load on or before that edge, from the 0-to-1 change of the carrier's enable bit on, is lost in both loops of the lane, a load on the mixer's own start edge included. A load after the window merges with the updates as above. For example, carrier 0 loses loads on *t(s*\ :sub:`0`\ *)* + 1 and + 2, carrier 2 loses them up to + 3, and carrier 3 up to + 4.
 
 CIC
 ---
@@ -139,7 +139,7 @@ The read schedule, with the cycle in which every port is busy, is given in :doc:
 Elastic FIFO and resampler
 --------------------------
 
-The HB2 outputs x\ :sub:`w` of a carrier (w = 0, 1, ...) are written into the carrier's 32 places in the lane's elastic FIFO. The resampler context holds the read position ip (an integer), the fraction μ (32 bits, unsigned, in units of 2\ :sup:`-32` sample), the rate R (48 bits, signed, 2\ :sup:`-48` per output) and the rate ramp Q (32 bits, signed, 2\ :sup:`-48` per output per output). At the carrier's start ip = 1, μ = ``INIT_DELAY``, R = ``INIT_RATE`` and Q = ``INIT_RATE_RAMP``, taken on the edge *t(s*\ :sub:`0`\ *)* + 2.
+The HB2 outputs x\ :sub:`w` of a carrier (w = 0, 1, ...) are written into the carrier's 32 places in the lane's elastic FIFO. A run takes its HB2 outputs from its first lane sample with *s* ≡ c + 4 (mod 8), the first sample that gives an HB2 output. Every output of an earlier run of the carrier comes from a sample at least eight before that one, so it is already in by then (Lane timing) and is dropped. The resampler context holds the read position ip (an integer), the fraction μ (32 bits, unsigned, in units of 2\ :sup:`-32` sample), the rate R (48 bits, signed, 2\ :sup:`-48` per output) and the rate ramp Q (32 bits, signed, 2\ :sup:`-48` per output per output). At the carrier's start ip = 1, μ = ``INIT_DELAY``, R = ``INIT_RATE`` and Q = ``INIT_RATE_RAMP``, taken on the edge *t(s*\ :sub:`0`\ *)* + 2.
 
 At each resampler slot of the carrier, V is the number of HB2 outputs of the carrier from lane samples up to *s* - 8, and the level is λ = V - ip + 1. If λ is below ``FIFO_LEVEL`` nothing happens. If λ is at least ``FIFO_LEVEL`` but below 4, the window is not there, no output is made and ``FIFO_UNDERFLOW`` is set. Otherwise the slot gives one output from x\ :sub:`ip-1`, x\ :sub:`ip`, x\ :sub:`ip+1` and x\ :sub:`ip+2` (written a, b, c, d) and m = μ[31:16]:
 
@@ -151,7 +151,7 @@ At each resampler slot of the carrier, V is the number of HB2 outputs of the car
 * h0 = 6b + ((h1 m) >>> 16)
 * y = sat16((10923 h0 + 32768) >>> 16)
 
-This is the cubic Lagrange interpolator at b + μ, times six, evaluated by Horner's rule and then divided by six. The context then updates on edge *t(s)* + 2: the sum μ + 2\ :sup:`32` + R[47:16] (R[47:16] read as signed) is split into a carry (0, 1 or 2) and a new μ (its low 32 bits), ip ← ip + carry and R ← (R + Q) mod 2\ :sup:`48`. Epoch loads of R and Q merge with this update as the mixer's loads do, on the same edge *L*.
+This is the cubic Lagrange interpolator at b + μ, times six, evaluated by Horner's rule and then divided by six. The context then updates on edge *t(s)* + 2: the sum μ + 2\ :sup:`32` + R[47:16] (R[47:16] read as signed) is split into a carry (0, 1 or 2) and a new μ (its low 32 bits), ip ← ip + carry and R ← (R + Q) mod 2\ :sup:`48`. Epoch loads of R and Q merge with this update as the mixer's loads do, on the same edge *L*. A load in the carrier's start window (Mixer), up to edge *t(s*\ :sub:`0`\ *)* + 1 + max(1, c), is lost here too, so a load on the start edge *t(s*\ :sub:`0`\ *)* + 2 leaves R and Q at ``INIT_RATE`` and ``INIT_RATE_RAMP``.
 
 With a delay rate r = R/2\ :sup:`48`, the mean step is 1 + r, so outputs leave at 30.72/(1 + r) Msps and the level stays within one sample of ``FIFO_LEVEL`` whatever the drift. At 30 ppm a fixed output rate would move the level by about 900 samples a second and overflow 32 places within 20 ms.
 
@@ -162,7 +162,7 @@ The delay accumulator, its carry and the read pointer close in one cycle. The lo
 Output
 ------
 
-Every resampler output goes into the carrier's output buffer. The stream sends the buffers' samples to the demodulator as given in :doc:`interface`. A buffer's macro is read only on an edge at which the stream takes the buffer's oldest sample. Its read enable is low while the buffer is empty, and no sample is read twice or after it has been discarded, so a read never falls on the address being written on the same edge. At a sustained 245.76 Msps on both ADCs, each stream carries 122.88 Msps, one sample in 8.95 cycles. A stream can move two samples in three cycles, so a backlog after a demodulator stall drains quickly.
+Every resampler output goes into the carrier's output buffer. When the carrier stops or starts, its buffer is emptied at that lane sample, and the resampler drops the carrier's outputs that are still in its pipeline, so nothing of the earlier run is written after that. A sample that the stream has read but not yet shown is dropped too. Only the sample on ``demN_*`` stays, until it is taken. The stream sends the buffers' samples to the demodulator as given in :doc:`interface`. A buffer's macro is read only on an edge at which the stream takes the buffer's oldest sample. Its read enable is low while the buffer is empty, and no sample is read twice or after it has been discarded, so a read never falls on the address being written on the same edge. At a sustained 245.76 Msps on both ADCs, each stream carries 122.88 Msps, one sample in 8.95 cycles. A stream can move two samples in three cycles, so a backlog after a demodulator stall drains quickly.
 
 Epoch schedule
 --------------
