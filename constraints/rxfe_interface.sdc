@@ -68,7 +68,9 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 # Resets
 # The raw resets are asynchronous. In functional mode they feed only the reset
 # synchronizers' first stages, and in test mode they drive the register resets
-# directly, so they get a bound and no hold check.
+# directly, so they get a bound and no hold check. The input delay only gives the
+# synchronizers' first stages a clock to be timed against, under that bound.
+set_input_delay {*}$core_edge 0 [get_ports {core_rst_n ring_rst_n}]
 set_max_delay $reset_bound -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
