@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. The table keeps every fault that was shown, with the fix that the design carries and the test or run that covers it. R1 to R8 come from the review of the plan, and R9 to R11 from a second reading of the plan. A later change to the architecture gets the same treatment.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. The table keeps every fault that was shown, with the fix that the design carries and the test or run that covers it. R1 to R8 come from the review of the plan, R9 to R11 from a second reading of the plan, and R12 to R16 from cases worked through the RTL after the first layouts. A later change to the architecture gets the same treatment.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +60,35 @@ The plan was reviewed against the requirements before design work began, by work
    * - R10
      - high
      - A write that reaches the ring node just after the core enters reset, before the node has seen the reset, could be answered as accepted and then lost in the crossing.
-     - A request is answered as accepted only when the core's answer has crossed back. A reset of either side clears the node's open requests, and their slots are answered as not accepted.
+     - A request is answered as accepted only when the core's answer has crossed back. A reset of either side marks every open request as one to refuse, and its slot is answered as not accepted (R12).
      - bench runs ``test=segment`` and ``test=resets``
    * - R11
      - high
      - The halfband histories sit in memories that no reset clears, so the first outputs after a reset or a re-enable mix old samples into the new carrier.
      - Zero history is specified at a carrier's start. A fill count per carrier and filter is cleared then, and positions not yet written read as zero.
      - bench run ``test=enable``, and every vector case, whose model starts from zero history
+   * - R12
+     - high
+     - A read is sent, a core or ring reset follows, and a second request is sent after the release and before the first request's slot. The node had cleared its count of open requests, so the first slot took the second request's answer and the second slot was answered as not accepted.
+     - The node keeps its record of open requests and of those to refuse through a reset of either domain alone, and counts requests and slots even while it is in reset. Only both resets together clear it.
+     - bench runs ``test=resets,reset_answers`` and ``test=segment,reset_answers``
+   * - R13
+     - high
+     - A carrier is stopped and restarted within a few edges while the stream stalls. An output of the old run still in the resampler pipeline, or an old HB2 word still in flight, was written after the restart and delivered as the new run's first sample.
+     - A stop or start cancels the carrier's jobs in the resampler pipeline, and a run takes HB2 words only from its first sample that gives an HB2 output.
+     - bench runs ``test=enable,quick_restart,flush`` and ``test=stream,flush`` (vector case ``flush``)
+   * - R14
+     - medium
+     - A strobe lands between the mixer's start edge and the resampler's start edge of a starting carrier, so one loop takes the loaded fields and the other starts from the initial values.
+     - One start window for both loops, up to *t(s*\ :sub:`0`\ *)* + 1 + max(1, c). A load in it is lost in both.
+     - bench run ``test=epoch_sweep,epoch_start`` (vector case ``epoch_start``), model tests
+   * - R15
+     - high
+     - A reset port falls in the cycle of a segment commit. Its asynchronous assertion reached the staging words and the schedule's memory write on different core edges, so the memories could be written from cleared or partly cleared words.
+     - Every reset port is sampled on the D input of a two-flop synchronizer with no asynchronous clear, so every internal reset asserts on one clock edge.
+     - ``make reset-check`` and its failing case, in CI
+   * - R16
+     - medium
+     - Both SDCs held ``scan_en`` by case analysis, so its path to the scan-enable pins was timed in no sign-off mode.
+     - The shift SDC times ``scan_en`` as data into every scan flop against each shift clock.
+     - sign-off slack in the ``shift`` mode (not yet run on a routed layout with this SDC)

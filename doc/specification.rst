@@ -345,7 +345,7 @@ The wrappers tie the write mask high, since every write is a whole word. Reads a
 RTL freeze
 ----------
 
-The RTL (``rtl/``, ``macros/`` and ``design.json``) is frozen at commit 9e3725b, from which the routed layout is built. The bench covers 99.5% of its lines and 99.3% of its branches (sign-off coverage check, run at commit 55475db with the bench as it stands). A later change to the RTL needs a reason from a report, a review or a failing test, and its commit names that reason.
+The RTL (``rtl/``, ``macros/`` and ``design.json``) was first frozen at commit 9e3725b. It is now frozen at commit 83f7f08, which carries five repairs, each with a bench test or check that fails without it (R12 to R16 in :doc:`design_review`): the ring node's answers after a reset of either domain, the restart flush of in-flight outputs, one start window for both loops' epoch loads, resets asserted in step with the clock so that a commit never writes cleared staging words, and the timing of ``scan_en`` in the shift SDC (a constraint change). The bench covers 99.7% of its lines and 99.7% of its branches (sign-off coverage check, run at commit 31d6dcd). A later change to the RTL needs a reason from a report, a review or a failing test, and its commit names that reason.
 
 After the freeze the initial-value read in the register block was split into two registered halves of 36 words each, which adds one core cycle to a read, because the routed block missed setup by 135.9 ps at ``control.regs.init_read[3]`` (Sign-off 1, Worst paths).
 
