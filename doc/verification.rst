@@ -25,7 +25,7 @@ Runs
    * - ``test=ring,test_mode``
      - ring words back to back, reads of every register, unmapped addresses, other nodes' words, response slots. Then distinct words in the ring registers, ``test_mode`` high for 40 cycles, and every ``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and ``INIT_*`` register reading one common word afterwards. Last, for each carrier in turn, that carrier alone runs in both lanes until it has given more than 128 outputs, the streams drain, and both streams must show their last sample taken on each of 8 edges with ``test_mode`` high (:doc:`specification`, Clocks, resets and modes)
    * - ``test=resets,reset_answers``
-     - each reset alone in mid-traffic, both together, at the minimum length, from a random start, in each cycle of a crossing transfer, and an access in the first cycle after each reset; transit latency through a core reset. Then a read whose slot comes 160 ring edges after it, a reset of one domain in between, and a read of ``ID`` or a write sent after the reset and answered before that slot. The old slot must be refused and the new request answered as usual, also with a request sent during a core reset and with the old slot lost in a ring reset. With both resets together the old slot goes first and is refused
+     - each reset alone in mid-traffic, both together, at the minimum length, from a random start, in each cycle of a crossing transfer, and an access in the first cycle after each reset; transit latency through a core reset. Then a read whose slot comes 160 ring edges after it, a reset of one domain in between, and a read of ``ID`` or a write sent after the reset and answered before that slot. The old slot must be refused and the new request answered as usual, also with a request sent during a core reset and with the old slot lost in a ring reset. With both resets together the old slot goes first and is refused. Reads sent on the first, second and third ring edges after a reset rises must be refused, answered either way, and answered from their own registers. Last, 56 reads sent back to back with their slots 120 edges later fill the request FIFO. The refused reads must come first and the others return their own values, and with a reset of one domain right after the burst the next read must still be answered as usual. Throughout, a slot on the first ring edge after a reset falls is checked as if there were no reset, one on the second may go either way, and later ones must be refused
    * - ``test=drift``
      - the largest delay rate and ramp over a long window, FIFO level bounded and no flag, bit-exact
    * - ``test=enable,quick_restart,flush``

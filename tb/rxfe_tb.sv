@@ -331,6 +331,7 @@ module rxfe_tb;
   real hist_time [16];
 
   int ring_slot_gap = 8;
+  int ring_open_limit = 32;
   int ring_slot_spread = 0;
   int ring_filler_percent = 0;
   int ring_idle_percent = 0;
@@ -426,7 +427,7 @@ module rxfe_tb;
   endfunction
 
   function automatic bit ring_request_blocked();
-    if (open_ids.size() >= 32 || lost_ids.size() > 0) return 1'b1;
+    if (open_ids.size() >= ring_open_limit || lost_ids.size() > 0) return 1'b1;
     foreach (open_ids[k])
       if (txn_solo[open_ids[k]] || txn_reset_time[open_ids[k]] >= 0.0) return 1'b1;
     return 1'b0;
@@ -439,7 +440,7 @@ module rxfe_tb;
       TXN_SPARE: return open_ids.size() == 0 && lost_ids.size() == 0 && next_edge > ring_slot_hold_to;
       default: begin
         if (!txn_bypass[id] && (edge_time < ring_hold_until || edge_time < core_hold_until)) return 1'b0;
-        if (txn_overtake[id]) return open_ids.size() < 32 && lost_ids.size() == 0;
+        if (txn_overtake[id]) return open_ids.size() < ring_open_limit && lost_ids.size() == 0;
         return !ring_request_blocked();
       end
     endcase
@@ -521,10 +522,12 @@ module rxfe_tb;
     if (word[31:30] != 2'd3 || word[29:26] != 4'(NODE) || word[24:16] != request[24:16])
       error($sformatf("bad response header for %s", name));
 
-    // The crossing delay of the reset copies is not specified, so a reset that starts within three ring
-    // cycles of the slot may be answered either way. Earlier resets must give "not accepted".
+    // A slot on the first ring edge after a reset falls is answered as if there were no reset, one on the
+    // second either way, and later ones are refused
     if (txn_reset_time[id] >= 0.0 && expect_accept != 0) begin
-      expect_accept = (slot_time - txn_reset_time[id] >= 3.0 * RING_PERIOD) ? 0 : 2;
+      int slot_edges = int'($floor((slot_time - txn_reset_time[id]) / RING_PERIOD)) + 1;
+      if (slot_edges >= 3) expect_accept = 0;
+      else if (slot_edges == 2) expect_accept = 2;
       responses_after_reset++;
     end
     if (expect_accept == 1 && !accepted) error($sformatf("%s not accepted", name));
@@ -1578,8 +1581,75 @@ module rxfe_tb;
              txn_data[first], txn_accepted[second], txn_data[second]);
   endtask
 
+  // Reads of ID, CONFIG and HB1_COEF pair 0 sent on the first, second and third ring edges after a reset
+  // rises. The first is refused, the second may go either way, and the third is answered from its own
+  // register, so a refused request that still took an answer shows up as a wrong value.
+  task automatic release_requests(bit core, bit ring);
+    int addresses[3] = '{ADDR_ID, ADDR_CONFIG, ADDR_HB1_COEF};
+    int ids[3];
+    real release_time;
+    longint first_edge;
+
+    ring_wait_idle();
+    while (near_edge($realtime) || near_edge($realtime + 40.0)) #0.013;
+    release_time = $realtime + 40.0;
+    first_edge = longint'($floor((release_time - ring_phase) / RING_PERIOD)) + 2;
+    foreach (ids[k]) begin
+      ids[k] = ring_read(addresses[k]);
+      txn_bypass[ids[k]] = k < 2;
+      if (k < 2) txn_not_before[ids[k]] = ring_edge_time(first_edge + k) - 0.1;
+    end
+    txn_expect[ids[0]] = 0;
+    txn_expect[ids[1]] = 2;
+    pulse_reset(core, ring, 40.0);
+    ring_wait_idle();
+    for (int k = 0; k < 2; k++)
+      if (txn_edge[ids[k]] != first_edge + k)
+        fatal($sformatf("release request %0d went out on ring edge %0d, not %0d", k, txn_edge[ids[k]], first_edge + k));
+    $display("release requests: core %0d ring %0d: answers %0d, %0d, %0d", core, ring, txn_accepted[ids[0]],
+             txn_accepted[ids[1]], txn_accepted[ids[2]]);
+  endtask
+
+  // 56 reads of INIT registers holding distinct values, sent back to back with their slots 120 edges later, so
+  // that the request FIFO fills. A request that finds it full is refused along with every older one still open,
+  // so the refused reads must come first and the others return their own values. With a reset of one domain
+  // after the burst, the answers still due when it hits must not be taken by the read that follows.
+  task automatic full_burst(bit core, bit ring);
+    int addresses[$];
+    int ids[$];
+    int refused = 0;
+    int after;
+
+    ring_wait_idle();
+    foreach (rw_list[k])
+      if (rw_list[k] >= ADDR_INIT_CARRIER && addresses.size() < 56) addresses.push_back(rw_list[k]);
+    foreach (addresses[k]) void'(ring_write(addresses[k], 16'h4000 + 16'(k * 'h101)));
+    ring_wait_idle();
+
+    ring_open_limit = 64;
+    ring_slot_gap = 120;
+    foreach (addresses[k]) begin
+      ids.push_back(ring_read(addresses[k]));
+      txn_expect[ids[k]] = 2;
+    end
+    while (!txn_sent[ids[$]]) ring_sync();
+    if (core || ring) pulse_reset(core, ring, 40.0);
+    ring_wait_idle();
+    ring_open_limit = 32;
+    ring_slot_gap = 8;
+    after = ring_read(addresses[$]);
+    ring_wait_idle();
+
+    while (refused < ids.size() && !txn_accepted[ids[refused]]) refused++;
+    for (int k = refused; k < ids.size(); k++)
+      if (!txn_accepted[ids[k]]) error($sformatf("burst read %0d refused after read %0d was accepted", k, refused));
+    if (refused == 0) error("56 open requests did not fill the request FIFO");
+    $display("full burst: core %0d ring %0d: %0d of %0d refused, next read %0d/%04h", core, ring, refused, ids.size(),
+             txn_accepted[after], txn_data[after]);
+  endtask
+
   task automatic test_reset_answers();
-    deadline = $realtime + 80000.0;
+    deadline = $realtime + 120000.0;
     start_common();
     for (int k = 0; k < 2; k++) begin
       overtaken_request(1, 0, 0, 0, 0);
@@ -1589,6 +1659,9 @@ module rxfe_tb;
       overtaken_request(1, 0, 0, 0, 1);
       overtaken_request(0, 1, 0, 1, 0);
       overtaken_request(1, 1, 0, 0, 0);
+      release_requests(k == 0, k == 1);
+      full_burst(0, 0);
+      full_burst(k == 0, k == 1);
     end
   endtask
 
@@ -2229,6 +2302,7 @@ module rxfe_tb;
     ring_idle_percent = 0;
     ring_slot_spread = 0;
     ring_slot_gap = 8;
+    ring_open_limit = 32;
     ring_wait_idle();
     while (near_edge($realtime)) #0.013;
     core_reset_assert();
