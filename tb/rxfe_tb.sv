@@ -1663,6 +1663,7 @@ module rxfe_tb;
       full_burst(0, 0);
       full_burst(k == 0, k == 1);
     end
+    release_requests(1, 1);
   endtask
 
   typedef struct {
