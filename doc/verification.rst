@@ -39,8 +39,6 @@ Runs
    * - ``test=stream,flush``
      - stalls released under ready patterns with at most two ready edges in three, where every ready edge must move a sample; a carrier disabled during a stall, next in line or shown. Then ``flush`` at another ring phase
 
-One case fails on the present RTL. When both resets are released together, a read sent on the first ring edge after the release is left out of the ring node's record, because the record is still cleared in the cycle that would count it. Its slot then takes the next read's answer, whereas :doc:`interface` (Ring) refuses such a read and keeps later slots with their own requests. ``test=resets,reset_answers`` and ``test=segment,reset_answers`` therefore end with four errors each, the first being ``read 000 (request a8000000, response ea000017) accepted, expected not accepted``.
-
 Vector files
 ------------
 

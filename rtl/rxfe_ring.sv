@@ -123,9 +123,10 @@ module rxfe_ring
   assign posted_open = open_count - refuse_count - 6'(slot_served);
 
   always_ff @(posedge clk) begin
+    // A request on the edge at which both resets release is counted, as one to refuse
     if (record_clear) begin
-      open_count <= '0;
-      refuse_count <= '0;
+      open_count <= 6'(request);
+      refuse_count <= 6'(request);
       late_count <= '0;
     end else begin
       open_count <= open_next;
