@@ -22,3 +22,5 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 # capture edge.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+# The core-to-ring crossing bound would otherwise hold scan_en to one core period at the ring chain
+set_max_delay 9090 -from [get_ports scan_en] -to [get_clocks ring_clk]
