@@ -70,7 +70,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R12
      - high
      - A read is sent, a core or ring reset follows, and a second request is sent after the release and before the first request's slot. The node had cleared its count of open requests, so the first slot took the second request's answer and the second slot was answered as not accepted.
-     - The node keeps its record of open requests and of those to refuse through a reset of either domain alone, and counts requests and slots even while it is in reset. Only both resets together clear it.
+     - The node keeps its record of open requests and of those to refuse through a reset of either domain alone, and counts requests and slots even while it is in reset. Only both resets together clear it, and a request on the edge of their release is still counted, as one to refuse.
      - bench runs ``test=resets,reset_answers`` and ``test=segment,reset_answers``
    * - R13
      - high

@@ -255,7 +255,7 @@ The sign-off command holds the registers on port paths closer, to the mean arriv
 Floorplan
 ---------
 
-The statement of work plans the block at about 50,000 cells, and the size limit allows 1.5 times that, 75,000 logic cells (buffers and ties aside). The block misses it. The first synthesis at ``HB1_TAPS`` = 23 gave 139,190 logic cells and the present netlist holds 141,211, nearly three times the plan, because the multipliers of the mixers, halfbands and resamplers and their adders, built from plain gates for speed, make up most of the logic. Area, leakage and power budgets that rest on about 50,000 cells are short by the same factor. The outline was derived from the synthesis at ``HB1_TAPS`` = 23, after the macros were shown to fit. The standard cells take 16,373 um2 and the macros 7,491 um2 (table below). At the starting utilization of 52% that needs 45,892 um2, which we lay out 1.6 to 1 as a core of 270.864 x 169.290 um (627 rows of 0.27 um by 5,016 sites of 0.054 um). The die adds 2.16 um on every side, for 275.184 x 173.61 um.
+The statement of work plans the block at about 50,000 cells, and the size limit allows 1.5 times that, 75,000 logic cells (buffers and ties aside). The block misses it. The first synthesis at ``HB1_TAPS`` = 23 gave 139,190 logic cells and the netlist of the frozen RTL holds 140,372, nearly three times the plan, because the multipliers of the mixers, halfbands and resamplers and their adders, built from plain gates for speed, make up most of the logic. Area, leakage and power budgets that rest on about 50,000 cells are short by the same factor. The outline was derived from the synthesis at ``HB1_TAPS`` = 23, after the macros were shown to fit. The standard cells take 16,373 um2 and the macros 7,491 um2 (table below). At the starting utilization of 52% that needs 45,892 um2, which we lay out 1.6 to 1 as a core of 270.864 x 169.290 um (627 rows of 0.27 um by 5,016 sites of 0.054 um). The die adds 2.16 um on every side, for 275.184 x 173.61 um.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ The wrappers tie the write mask high, since every write is a whole word. Reads a
 RTL freeze
 ----------
 
-The RTL (``rtl/``, ``macros/`` and ``design.json``) was first frozen at commit 9e3725b. It is now frozen at commit 83f7f08, which carries five repairs, each with a bench test or check that fails without it (R12 to R16 in :doc:`design_review`): the ring node's answers after a reset of either domain, the restart flush of in-flight outputs, one start window for both loops' epoch loads, resets asserted in step with the clock so that a commit never writes cleared staging words, and the timing of ``scan_en`` in the shift SDC (a constraint change). The bench covers 99.7% of its lines and 99.7% of its branches (sign-off coverage check, run at commit 31d6dcd). A later change to the RTL needs a reason from a report, a review or a failing test, and its commit names that reason.
+The RTL (``rtl/``, ``macros/`` and ``design.json``) was first frozen at commit 9e3725b. It is now frozen at commit 049996a, which carries five repairs, each with a bench test or check that fails without it (R12 to R16 in :doc:`design_review`): the ring node's answers after a reset of either domain, the restart flush of in-flight outputs, one start window for both loops' epoch loads, resets asserted in step with the clock so that a commit never writes cleared staging words, and the timing of ``scan_en`` in the shift SDC (a constraint change). The bench covers 99.8% of its lines and 99.8% of its branches (sign-off coverage check, run at commit 049996a). A later change to the RTL needs a reason from a report, a review or a failing test, and its commit names that reason.
 
 After the freeze the initial-value read in the register block was split into two registered halves of 36 words each, which adds one core cycle to a read, because the routed block missed setup by 135.9 ps at ``control.regs.init_read[3]`` (Sign-off 1, Worst paths).
 

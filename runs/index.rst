@@ -303,3 +303,19 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      - 149,021 cells
+   * - :doc:`rtl_3`
+     - RTL repairs of the ring answers across resets, the restart flush, the start window and the reset assertion, with their tests; bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`pass_8`
+     - frozen RTL with the repairs, first attempt (commit bf4368d) to placement; stopped in the tree stage for the ring node's release-edge fault
+     - -166.9 (placement)
+     - -22,961
+     - -13.3
+     -
+     -
+     - 148,146 cells

@@ -1,0 +1,48 @@
+Pass 8: the frozen RTL with its five repairs
+============================================
+
+The eighth pass lays out the frozen RTL with its five repairs (:doc:`rtl_3`) with the sixth pass's stages, the shift SDC's ``scan_en`` timing and the reset ports' input delay. It was started with ``make grt`` on a new machine, so every stage ran from synthesis. A first attempt, from commit bf4368d, was stopped in its tree stage when the ring node's release-edge fault turned up (:doc:`rtl_3`). The second attempt runs from commit 1a863a6, with that fault repaired and with ``scan_en`` to the ring chain given ten core cycles in the flow SDC, since the core-to-ring crossing bound had held it to one period (-12.0 ps on the request FIFO's words at the first attempt's placement).
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pass 6
+     - Pass 8, first attempt
+   * - logic cells (buffers and ties aside)
+     - 141,211
+     - 140,372
+   * - cells in all, sequential
+     - 149,021, 21,400
+     - 148,146, 21,397
+   * - SLVT share at synthesis
+     - 26.0%
+     - 23.5%
+   * - starting utilization
+     -
+     - 54.3% (17,400 um2 of cells, 7,491 um2 of macros)
+   * - placement setup WNS and TNS (ps)
+     - -39.3 and -8,507
+     - -166.9 and -22,961
+   * - placement hold WNS (ps)
+     - -14.0
+     - -13.3
+
+The worst twenty placement endpoints are the mixers' frequency registers (``lane0.mixer.ring_freq``, ``lane1.mixer.ring_freq`` and ``ring_phase``), where the sixth pass's were in the resamplers. The worst path runs from ``lane0.mixer.ring_ramp[1]`` through the 48-bit sum of F and G, a chain of four MAJIxp5 carry cells among 30 levels, into ``ring_freq[182]``::
+
+    lane0.mixer.ring_ramp[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)       79.9
+    _182513_/Y (MAJIxp5_ASAP7_75t_SL)                               595.7
+    _182514_/Y (MAJIxp5_ASAP7_75t_SL)                               655.9
+    _182648_/Y (XNOR2x2_ASAP7_75t_SL)                               961.1
+    lane0.mixer.ring_freq[182]$_DFFE_PP_/D                          1012.7
+    slack (VIOLATED)                                                -166.9
+
+The mixer's only change is its start-window test, which selects between the loaded F and the sum at the end of this path, not inside the sum, so the sum itself was mapped differently by this synthesis. We did not compare the two netlists' mixers, since the sixth pass's databases were lost with the machine.
+
+Where it stands
+---------------
+
+The pass went on into the tree and global-route stages, which could not end in the session, and nothing of it was routed in detail, finished or signed off. The table in :doc:`index` gives the last stage read.

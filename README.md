@@ -10,9 +10,9 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 
 | Target | Specification | rxfe, sixth pass | rxfe-eco, ECO 4 | Runs |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup (-43.6 ps) and slew (9 pins) open, every other group passes; routing and clocks fail only on their pending rows, which are taken out | SIGNOFF FAIL: slack, clocks, routing (4 M1 spacing markers) and rtl (a newer RTL) failed, 25 groups passed | `runs/signoff_4.rst`, `runs/eco_4.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup (-43.6 ps) and slew (9 pins) open, every other group passes, size against the earlier 280,000-cell ceiling (it misses the locked 75,000); routing and clocks fail only on their pending rows, which are taken out | SIGNOFF FAIL: slack, clocks, routing (4 M1 spacing markers) and rtl (a newer RTL) failed, 25 groups passed | `runs/signoff_4.rst`, `runs/eco_4.rst` |
 | Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | the same RTL; gate-level simulation of the ECO netlist passes | bench, gatesim |
-| Logic cells (buffers and ties aside) | about 50,000 planned, at most 75,000 | 141,211 at synthesis (183,539 cells in all), a miss: multipliers and adders built from plain gates for speed | 139,822 (183,496 cells in all), a miss | size |
+| Logic cells (buffers and ties aside) | about 50,000 planned, at most 75,000 | 141,211 at synthesis (183,539 cells in all), a miss, and 140,372 for the frozen RTL (eighth pass): multipliers and adders built from plain gates for speed | 139,822 (183,496 cells in all), a miss | size |
 | First-halfband length | 23 to 31 taps | 23 taps | the same | `runs/hb1_taps.rst` |
 | Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -43.6 ps, TNS -1.48 ns, 140 endpoints, all in the resamplers (fourth pass: -384.2 ps) | -505.1 ps on raised wires, TNS -240.2 ns, 3,319 endpoints | slack |
 | Hold WNS, fast corner | met | +5.2 ps in both modes | -16.6 ps, 7 endpoints | slack |
@@ -32,12 +32,14 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 | Transit stages | three stages in their fences | in their fences, 128.88 and 126.29 um apart | the same | `make check-layout` |
 | Scan shift | every chain | all 16 chains of the sixth pass's final netlist | not run (see Status) | `make scan-shift` |
 | Starting utilization | 52% | 52.0% (core 270.864 x 169.290 um) | the same outline | floorplan stage log |
-| Coverage, lines and branches | 90% | 99.5% and 99.5% | the same RTL and bench | coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; three of the four survivors proved equivalent at their unit's ports, one of them in functional mode only | the same | mutants; Verification, Surviving mutants |
+| Coverage, lines and branches | 90% | 99.8% and 99.8% on the repaired RTL and bench (commit 049996a); 99.5% and 99.5% on the sixth pass's | the sixth pass's RTL and bench | coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 on the repaired RTL (commit 049996a), as on the sixth pass's; three of the four survivors proved equivalent at their unit's ports, one of them in functional mode only | the same | mutants; Verification, Surviving mutants |
 
 ## Status
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
+
+The RTL is frozen at commit 049996a, which carries five repairs found after the sixth pass (R12 to R16 in `doc/design_review.rst`). The ring node keeps its record of unanswered requests through a reset of either domain, so a slot no longer takes the answer of a request sent after the reset. A stop or restart cancels a carrier's work in flight, so a restarted carrier no longer delivers an output of its old run. Both loops of a starting carrier share one start window for epoch loads, so a load reaches both or neither. Every reset is asserted in step with its clock, so a segment commit near a reset is never written from cleared staging words. The shift SDC times `scan_en` as data into every scan flop. Each RTL repair has a bench test that fails on the earlier RTL and passes now (`reset_answers`, `flush`, `epoch_start`), or, for the reset assertion, `make reset-check` and its failing case. None of the layout figures in the table comes from this RTL. Its layout, the eighth pass, was started from commit 1a863a6 and has not been routed, finished or signed off (`runs/pass_8.rst`), so the repaired block's timing, and the arrival of `scan_en` at the scan flops on a routed layout, are not measured yet.
 
 The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) was the routed database before the sixth. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree was built by the tree stage with gate clones, and the global-route stage of commit beab3bb on it ended at -211.8 ps, because each route after a repair took back 140 to 250 ps of what the repair had gained, and weak cells drove nets that had grown since the stage's only electrical repair (`runs/pass_5.rst`). Its detailed route was stopped after 15 minutes, since timing was not nearly met.
 
@@ -47,14 +49,16 @@ The clock tree was the next cause. On the fourth pass's routed tree the 162.1 ps
 
 The kit-update ECO has run to its end on the fourth pass's database (`runs/eco_3.rst`, `runs/eco_4.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1), its detailed route from the guides of every net ended with no violation, and its own check, its failing cases and its views (`make eco-views`) ran on the result. Its sign-off run (`SIGNOFF FAIL`, 25 groups passed) reads -505.1 ps of setup and -16.6 ps of hold on the raised wires, since the database that it starts from is not closed, and its RTL comparison fails because the fourth pass's database predates the resampler's split sums in this checkout's RTL. The ECO's scan shift was not run, because the fourth pass's chain list is no longer in the build folder. A first attempt of the same route ended clean but lost its database, because the retry procedure passed the router's report path to OpenROAD's `tee` unsubstituted and then found no report. The procedure now builds that command as a list.
 
-`.ci/run` on a clean clone of commit 6c19f94, with an empty HOME, ended `ci: 10 passed, 0 failed` in 14 minutes. Later commits change only records, documents and `signoff/pending`.
+`.ci/run` on a clean clone of commit bf4368d, with an empty HOME, ended `ci: 12 passed, 0 failed` in 14 minutes. Later commits change only records, documents and `signoff/pending`.
 
-RTL freeze was declared at commit 9e3725b (see the specification, RTL freeze). Two changes were made after it, each with its reason in the specification. The second (the split delay sum) is in the RTL at the head of `main` and not in the fourth pass's database.
+RTL freeze was first declared at commit 9e3725b and moved to commit 049996a with the five repairs (see the specification, RTL freeze). The sixth pass was built from the RTL before the repairs, and the fourth pass from the RTL before the split delay sum.
 
 Closed:
 - specification (`doc/`), bit-exact reference model and its vector cases
 - full RTL of every unit at `HB1_TAPS` = 23
-- testbench written from the specification: twelve runs (fourteen tests), bit-exact against the model, passing on RTL and in gate-level simulation of the synthesized and final netlists (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check included
+- testbench written from the specification: twelve runs (seventeen tests), bit-exact against the model, passing on the repaired RTL (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check and the tests of the five repairs included; gate-level simulation passed on the sixth pass's synthesized and final netlists, and has not run on the repaired RTL's netlists
+- repairs of the ring node's answers across resets, the restart flush, the start window of epoch loads and the reset assertion, each with its test or check (R12 to R15)
+- reset structure check (`make reset-check`: no asynchronous clear or set, each reset port into synchronizer first stages only) with its failing case, in CI
 - coverage (99.5% of lines and branches) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
 - four-state reset simulation in Icarus, with its failing case
 - constraints for `func` and `shift`, passing `signoff run --early` and the sdc, constrained and exceptions groups, and the crossing entries for the two FIFOs and the resets (the synchronizer entry corrected after the fourth pass's run, which it failed; the group passes alone on that database)
@@ -64,12 +68,16 @@ Closed:
 - detailed route of the sixth pass with no violation and no antenna net, and no marker in sign-off's routing group
 - clock tree of the sixth pass: 392.0 ps of latest arrival, 39.2 ps of skew at the fast corner, port registers and clock slew within sign-off's bars
 - hand-off views (`make views FINAL_SOURCE=6_route`) of the sixth pass's database: LEF, Liberty for the slow, typical and fast corners each in its own session, netlist, SPEF, SDC and pin order, and integration notes (`doc/integration.rst`) whose figures are read from those views and the sixth pass's sign-off run; the database misses setup, so they are not a closed hand-off
-- sign-off groups that pass on the sixth pass: lock, size, design, bench, structure, coverage, equivalence, grid, placement, rtl, mutants, gate-level simulation, macros, power, LVS, crossings, DRC, parasitics, corners, exceptions, constrained, SDC and goals, and every check of routing and clocks (`runs/signoff_4.rst`)
+- sign-off groups that pass on the sixth pass: lock, design, bench, structure, coverage, equivalence, grid, placement, rtl, mutants, gate-level simulation, macros, power, LVS, crossings, DRC, parasitics, corners, exceptions, constrained, SDC and goals, and every check of routing and clocks (`runs/signoff_4.rst`)
 - kit-update scripts: the banned cells (101 masters) and the raised extraction rules and layer RC, derived from the installed kit at build time, each failing on its bad inputs in CI
 - floorplan and scan check in CI, layout check, scan shift and the ECO check, each with its failing cases
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
+- Layout of the repaired RTL: the eighth pass was started and not routed, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the placed database of the RTL before the repairs (+4,108.6 ps setup, +16.6 ps hold, `doc/integration.rst`).
+- Size: 140,372 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
+- The HB2 unit still makes its `hb_first` flag, which the elastic FIFO no longer reads, so synthesis removes it; the halfband description still lists it.
+- The start window of epoch loads is tested only for carriers enabled while the ADC is idle, not for a restart in mid-stream with a strobe in the window.
 - Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`).
 - Clock tree: 67.5 ps of skew at the slow corner on the sixth pass's routed tree, against the specification's 60 ps (our layout check). Where the fourth pass's spread came from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed in `runs/cts_5.rst`.
 - Electrical: 9 pins over the slew limit at the slow corner on the sixth pass, up to 371.5 ps against 320 ps.
