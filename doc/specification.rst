@@ -255,7 +255,7 @@ The sign-off command holds the registers on port paths closer, to the mean arriv
 Floorplan
 ---------
 
-The statement of work plans the block at about 50,000 cells, and the size limit allows 1.5 times that, 75,000 logic cells (buffers and ties aside). The block misses it. The first synthesis at ``HB1_TAPS`` = 23 gave 139,190 logic cells and the netlist of the frozen RTL holds 140,372, nearly three times the plan, because the multipliers of the mixers, halfbands and resamplers and their adders, built from plain gates for speed, make up most of the logic. Area, leakage and power budgets that rest on about 50,000 cells are short by the same factor. The outline was derived from the synthesis at ``HB1_TAPS`` = 23, after the macros were shown to fit. The standard cells take 16,373 um2 and the macros 7,491 um2 (table below). At the starting utilization of 52% that needs 45,892 um2, which we lay out 1.6 to 1 as a core of 270.864 x 169.290 um (627 rows of 0.27 um by 5,016 sites of 0.054 um). The die adds 2.16 um on every side, for 275.184 x 173.61 um.
+The statement of work plans the block at about 50,000 cells, and the size limit allows 1.5 times that, 75,000 logic cells (buffers and ties aside). The block misses it. The first synthesis at ``HB1_TAPS`` = 23 gave 139,190 logic cells and the netlist of the frozen RTL holds 141,061, nearly three times the plan, because the multipliers of the mixers, halfbands and resamplers and their adders, built from plain gates for speed, make up most of the logic. Area, leakage and power budgets that rest on about 50,000 cells are short by the same factor. The outline was derived from the synthesis at ``HB1_TAPS`` = 23, after the macros were shown to fit. The standard cells take 16,373 um2 and the macros 7,491 um2 (table below). At the starting utilization of 52% that needs 45,892 um2, which we lay out 1.6 to 1 as a core of 270.864 x 169.290 um (627 rows of 0.27 um by 5,016 sites of 0.054 um). The die adds 2.16 um on every side, for 275.184 x 173.61 um.
 
 .. list-table::
    :header-rows: 1

@@ -319,3 +319,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      - 148,146 cells
+   * - :doc:`pass_8`
+     - frozen RTL with the repairs (commit 1a863a6) to placement
+     - -32.8 (placement)
+     - -6,386
+     - -14.0
+     -
+     -
+     - 148,893 cells

@@ -12,26 +12,33 @@ Synthesis and placement
    * - Point
      - Pass 6
      - Pass 8, first attempt
+     - Pass 8
    * - logic cells (buffers and ties aside)
      - 141,211
      - 140,372
-   * - cells in all, sequential
+     - 141,061
+   * - cells at synthesis, sequential
      - 149,021, 21,400
      - 148,146, 21,397
+     - 148,893, 21,397
    * - SLVT share at synthesis
      - 26.0%
      - 23.5%
+     - 26.5%
    * - starting utilization
      -
-     - 54.3% (17,400 um2 of cells, 7,491 um2 of macros)
+     - 54.3%
+     - 54.4% (17,471 um2 of cells, 7,491 um2 of macros)
    * - placement setup WNS and TNS (ps)
      - -39.3 and -8,507
      - -166.9 and -22,961
+     - -32.8 and -6,386
    * - placement hold WNS (ps)
      - -14.0
      - -13.3
+     - -14.0
 
-The worst twenty placement endpoints are the mixers' frequency registers (``lane0.mixer.ring_freq``, ``lane1.mixer.ring_freq`` and ``ring_phase``), where the sixth pass's were in the resamplers. The worst path runs from ``lane0.mixer.ring_ramp[1]`` through the 48-bit sum of F and G, a chain of four MAJIxp5 carry cells among 30 levels, into ``ring_freq[182]``::
+In the first attempt the worst twenty placement endpoints were the mixers' frequency registers (``lane0.mixer.ring_freq``, ``lane1.mixer.ring_freq`` and ``ring_phase``), where the sixth pass's were in the resamplers. The worst path runs from ``lane0.mixer.ring_ramp[1]`` through the 48-bit sum of F and G, a chain of four MAJIxp5 carry cells among 30 levels, into ``ring_freq[182]``::
 
     lane0.mixer.ring_ramp[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)       79.9
     _182513_/Y (MAJIxp5_ASAP7_75t_SL)                               595.7
@@ -40,7 +47,7 @@ The worst twenty placement endpoints are the mixers' frequency registers (``lane
     lane0.mixer.ring_freq[182]$_DFFE_PP_/D                          1012.7
     slack (VIOLATED)                                                -166.9
 
-The mixer's only change is its start-window test, which selects between the loaded F and the sum at the end of this path, not inside the sum, so the sum itself was mapped differently by this synthesis. We did not compare the two netlists' mixers, since the sixth pass's databases were lost with the machine.
+The mixer's only change is its start-window test, which selects between the loaded F and the sum at the end of this path, not inside the sum, so the sum itself was mapped differently by that synthesis. The second attempt's synthesis, whose RTL differs only in the ring node's record clear, mapped 689 more logic cells and placed at -32.8 ps, with its worst endpoints back in the HB2 fill counts and the resamplers' rate registers (``lane1.halfband.hb2.fill[7]`` at -32.8 ps, ``lane1.resampler.farrow.rate[135]`` at -31.5 ps). The F plus G sum was at -3.5 ps at the sixth pass's global route, so it stays one of the paths to watch.
 
 Where it stands
 ---------------

@@ -12,7 +12,7 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup (-43.6 ps) and slew (9 pins) open, every other group passes, size against the earlier 280,000-cell ceiling (it misses the locked 75,000); routing and clocks fail only on their pending rows, which are taken out | SIGNOFF FAIL: slack, clocks, routing (4 M1 spacing markers) and rtl (a newer RTL) failed, 25 groups passed | `runs/signoff_4.rst`, `runs/eco_4.rst` |
 | Sustained output rate, slowest carrier | at least 30.72 Msps | 30.72 Msps | the same RTL; gate-level simulation of the ECO netlist passes | bench, gatesim |
-| Logic cells (buffers and ties aside) | about 50,000 planned, at most 75,000 | 141,211 at synthesis (183,539 cells in all), a miss, and 140,372 for the frozen RTL (eighth pass): multipliers and adders built from plain gates for speed | 139,822 (183,496 cells in all), a miss | size |
+| Logic cells (buffers and ties aside) | about 50,000 planned, at most 75,000 | 141,211 at synthesis (183,539 cells in all), a miss, and 141,061 for the frozen RTL (eighth pass): multipliers and adders built from plain gates for speed | 139,822 (183,496 cells in all), a miss | size |
 | First-halfband length | 23 to 31 taps | 23 taps | the same | `runs/hb1_taps.rst` |
 | Setup WNS, func, slow corner (909 ps, 5% OCV, 30 ps uncertainty) | met, with about 45 ps kept for the kit-update ECO | -43.6 ps, TNS -1.48 ns, 140 endpoints, all in the resamplers (fourth pass: -384.2 ps) | -505.1 ps on raised wires, TNS -240.2 ns, 3,319 endpoints | slack |
 | Hold WNS, fast corner | met | +5.2 ps in both modes | -16.6 ps, 7 endpoints | slack |
@@ -49,7 +49,7 @@ The clock tree was the next cause. On the fourth pass's routed tree the 162.1 ps
 
 The kit-update ECO has run to its end on the fourth pass's database (`runs/eco_3.rst`, `runs/eco_4.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1), its detailed route from the guides of every net ended with no violation, and its own check, its failing cases and its views (`make eco-views`) ran on the result. Its sign-off run (`SIGNOFF FAIL`, 25 groups passed) reads -505.1 ps of setup and -16.6 ps of hold on the raised wires, since the database that it starts from is not closed, and its RTL comparison fails because the fourth pass's database predates the resampler's split sums in this checkout's RTL. The ECO's scan shift was not run, because the fourth pass's chain list is no longer in the build folder. A first attempt of the same route ended clean but lost its database, because the retry procedure passed the router's report path to OpenROAD's `tee` unsubstituted and then found no report. The procedure now builds that command as a list.
 
-`.ci/run` on a clean clone of commit bf4368d, with an empty HOME, ended `ci: 12 passed, 0 failed` in 14 minutes. Later commits change only records, documents and `signoff/pending`.
+`.ci/run` on a clean clone of commit d75bbb8, with an empty HOME, ended `ci: 12 passed, 0 failed` in 12 minutes. Later commits change only records, documents and `signoff/pending`.
 
 RTL freeze was first declared at commit 9e3725b and moved to commit 049996a with the five repairs (see the specification, RTL freeze). The sixth pass was built from the RTL before the repairs, and the fourth pass from the RTL before the split delay sum.
 
@@ -75,7 +75,7 @@ Closed:
 
 Open:
 - Layout of the repaired RTL: the eighth pass was started and not routed, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the placed database of the RTL before the repairs (+4,108.6 ps setup, +16.6 ps hold, `doc/integration.rst`).
-- Size: 140,372 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
+- Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the elastic FIFO no longer reads, so synthesis removes it; the halfband description still lists it.
 - The start window of epoch loads is tested only for carriers enabled while the ADC is idle, not for a restart in mid-stream with a strobe in the window.
 - Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`).
