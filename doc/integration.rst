@@ -330,7 +330,7 @@ The top drives the resets as asynchronous signals. The block bounds its own path
 
 ``test_mode`` is high in every scan mode and low in functional use, and ``scan_en`` is high only while shifting. Capture, with ``scan_en`` low and ``test_mode`` high, has no SDC of its own. While ``test_mode`` is high every clock gate is open and the internal resets come straight from the reset ports. The ring-written registers (``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and the ``INIT_*`` words) then load on every edge from the one register that holds the current request, so after a capture they all read back one common word. The block keeps neither its configuration nor its datapath state through test mode, and it must be reset and programmed again over the ring before functional use.
 
-Scan has 16 chains, 0 to 14 on ``core_clk`` and 15 on ``ring_clk``, shifted at 10 ns with ``scan_en`` high. The shift SDC times ``scan_en`` as data into every scan flop, with 3 ns of input delay against each shift clock and the 10 ns period as its bound. On the placed database of the unrepaired RTL, with estimated wires and ideal clocks, it arrives with 4,108.6 ps to spare and holds by 16.6 ps (core chains) and 77.6 ps (ring chain). Its arrival on a routed layout has not been measured yet, since no layout has been routed with this SDC. The chains are built from the kit's inverting scan flip-flops, so a chain of odd length gives its input pattern back inverted. The timing views model functional mode only, with ``scan_en`` and ``test_mode`` held low, so there is no shift-mode model.
+Scan has 16 chains, 0 to 14 on ``core_clk`` and 15 on ``ring_clk``, shifted at 10 ns with ``scan_en`` high. The shift SDC times ``scan_en`` as data into every scan flop, with 3 ns of input delay against each shift clock and the 10 ns period as its bound. On the eighth pass's placed database, with estimated wires and ideal clocks, it arrives with 4,111.5 ps to spare and holds by 45.0 ps (core chains) and 105.4 ps (ring chain). Its arrival on a routed layout has not been measured yet, since no layout has been routed with this SDC. The chains are built from the kit's inverting scan flip-flops, so a chain of odd length gives its input pattern back inverted. The timing views model functional mode only, with ``scan_en`` and ``test_mode`` held low, so there is no shift-mode model.
 
 Transit stages
 --------------

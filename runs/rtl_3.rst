@@ -28,7 +28,7 @@ The reset synchronizers asserted through an asynchronous clear, so a reset port 
 scan_en
 -------
 
-Both SDCs held ``scan_en`` by case analysis, so its path to the scan flops was timed in no mode. The shift SDC now times it as data with 3 ns of input delay against each shift clock, bounded by the 10 ns period. On the placed database of the RTL before the repairs it read +4,108.6 ps of setup and +16.6 ps (core chains) and +77.6 ps (ring chain) of hold, on estimated wires with ideal clocks. A first form, with one input delay against ``core_clk``, left the ring chain's hold unchecked, because the crossing's hold exception between the clocks takes precedence over a minimum delay.
+Both SDCs held ``scan_en`` by case analysis, so its path to the scan flops was timed in no mode. The shift SDC now times it as data with 3 ns of input delay against each shift clock, bounded by the 10 ns period. On the placed database of the RTL before the repairs it read +4,108.6 ps of setup and +16.6 ps (core chains) and +77.6 ps (ring chain) of hold, on estimated wires with ideal clocks, and on the eighth pass's placed database +4,111.5 ps of setup and +45.0 ps and +105.4 ps of hold (:doc:`pass_8`). A first form, with one input delay against ``core_clk``, left the ring chain's hold unchecked, because the crossing's hold exception between the clocks takes precedence over a minimum delay.
 
 Results
 -------

@@ -74,7 +74,7 @@ Closed:
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
-- Layout of the repaired RTL: the eighth pass was started and not routed, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the placed database of the RTL before the repairs (+4,108.6 ps setup, +16.6 ps hold, `doc/integration.rst`).
+- Layout of the repaired RTL: the eighth pass was started and not routed, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
 - Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the elastic FIFO no longer reads, so synthesis removes it; the halfband description still lists it.
 - The start window of epoch loads is tested only for carriers enabled while the ADC is idle, not for a restart in mid-stream with a strobe in the window.
