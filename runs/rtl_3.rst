@@ -55,4 +55,4 @@ Results
      - fails (16 reset paths)
      - pass
 
-Not run on the repaired RTL: gate-level simulation, equivalence and every layout group, which wait for its layout (:doc:`pass_8`). The start window was tested only for carriers enabled while the ADC is idle.
+Sign-off's gate-level simulation ran on the eighth pass's synthesized netlist of the frozen RTL (``signoff run signoff/rxfe.toml --only gatesim``): all twelve runs pass from three random starts and from all ones, so the ring node's record is cleared by the power-up reset as intended. Its final-netlist half could not run, since no final database exists, so the group reads ERROR. Not run on the repaired RTL: equivalence and every layout group, which wait for its layout (:doc:`pass_8`). The start window was tested only for carriers enabled while the ADC is idle.

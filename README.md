@@ -56,7 +56,7 @@ RTL freeze was first declared at commit 9e3725b and moved to commit 049996a with
 Closed:
 - specification (`doc/`), bit-exact reference model and its vector cases
 - full RTL of every unit at `HB1_TAPS` = 23
-- testbench written from the specification: twelve runs (seventeen tests), bit-exact against the model, passing on the repaired RTL (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check and the tests of the five repairs included; gate-level simulation passed on the sixth pass's synthesized and final netlists, and has not run on the repaired RTL's netlists
+- testbench written from the specification: twelve runs (seventeen tests), bit-exact against the model, passing on the repaired RTL (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check and the tests of the five repairs included; gate-level simulation passed on the sixth pass's synthesized and final netlists, and on the eighth pass's synthesized netlist of the frozen RTL (every run from three random starts and from all ones, `signoff run --only gatesim`, whose final-netlist half could not run for want of a final database)
 - repairs of the ring node's answers across resets, the restart flush, the start window of epoch loads and the reset assertion, each with its test or check (R12 to R15)
 - reset structure check (`make reset-check`: no asynchronous clear or set, each reset port into synchronizer first stages only) with its failing case, in CI
 - coverage (99.5% of lines and branches) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
