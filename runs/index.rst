@@ -327,3 +327,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      - 148,893 cells
+   * - :doc:`pass_8`
+     - frozen RTL with the repairs, tree stage with 307 gate clones, repaired
+     - -116.3 (tree, repaired)
+     - -5,825
+     - -13.4
+     -
+     -
+     -

@@ -37,6 +37,22 @@ Synthesis and placement
      - -14.0
      - -13.3
      - -14.0
+   * - tree, gate clones
+     - 292
+     -
+     - 307
+   * - tree, repaired, setup and hold (ps)
+     - -71.3 and -18.9
+     -
+     - -116.3 and -13.4 (setup TNS -5,825)
+   * - mean register arrival, slow and fast (ps)
+     - 384.9 and 238.2
+     -
+     - 387.4 and 240.1
+   * - tree skew on placement estimates, slow (ps)
+     - 105.2
+     -
+     - 165.8
 
 In the first attempt the worst twenty placement endpoints were the mixers' frequency registers (``lane0.mixer.ring_freq``, ``lane1.mixer.ring_freq`` and ``ring_phase``), where the sixth pass's were in the resamplers. The worst path runs from ``lane0.mixer.ring_ramp[1]`` through the 48-bit sum of F and G, a chain of four MAJIxp5 carry cells among 30 levels, into ``ring_freq[182]``::
 
@@ -48,6 +64,8 @@ In the first attempt the worst twenty placement endpoints were the mixers' frequ
     slack (VIOLATED)                                                -166.9
 
 The mixer's only change is its start-window test, which selects between the loaded F and the sum at the end of this path, not inside the sum, so the sum itself was mapped differently by that synthesis. The second attempt's synthesis, whose RTL differs only in the ring node's record clear, mapped 689 more logic cells and placed at -32.8 ps, with its worst endpoints back in the HB2 fill counts and the resamplers' rate registers (``lane1.halfband.hb2.fill[7]`` at -32.8 ps, ``lane1.resampler.farrow.rate[135]`` at -31.5 ps). The F plus G sum was at -3.5 ps at the sixth pass's global route, so it stays one of the paths to watch.
+
+The tree stage's repair left the worst endpoints at the write data of one history macro, ``lane0.halfband.g_history[2].history.memory/wdata_in[48]`` at -116.3 ps and ten more of its data pins within 31 ps of it. The latest register on placement estimates is a word of the register block (``control.regs.gen_carrier[1].gen_word[5].word[5]`` at 491.9 ps against 326.1 ps for the earliest), the gated words whose registers lie far apart that :doc:`cts_4` found, so the spread is larger than the sixth pass's on the same estimates. Both are for the global-route stage's rounds to show.
 
 Where it stands
 ---------------
