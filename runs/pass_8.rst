@@ -65,7 +65,16 @@ In the first attempt the worst twenty placement endpoints were the mixers' frequ
 
 The mixer's only change is its start-window test, which selects between the loaded F and the sum at the end of this path, not inside the sum, so the sum itself was mapped differently by that synthesis. The second attempt's synthesis, whose RTL differs only in the ring node's record clear, mapped 689 more logic cells and placed at -32.8 ps, with its worst endpoints back in the HB2 fill counts and the resamplers' rate registers (``lane1.halfband.hb2.fill[7]`` at -32.8 ps, ``lane1.resampler.farrow.rate[135]`` at -31.5 ps). The F plus G sum was at -3.5 ps at the sixth pass's global route, so it stays one of the paths to watch.
 
-The tree stage's repair left the worst endpoints at the write data of one history macro, ``lane0.halfband.g_history[2].history.memory/wdata_in[48]`` at -116.3 ps and ten more of its data pins within 31 ps of it. The latest register on placement estimates is a word of the register block (``control.regs.gen_carrier[1].gen_word[5].word[5]`` at 491.9 ps against 326.1 ps for the earliest), the gated words whose registers lie far apart that :doc:`cts_4` found, so the spread is larger than the sixth pass's on the same estimates. Both are for the global-route stage's rounds to show.
+The tree stage's repair left the worst endpoints at the write data of one history macro, ``lane0.halfband.g_history[2].history.memory/wdata_in[48]`` at -116.3 ps and ten more of its data pins within 31 ps of it. Its path starts at ``lane0.halfband.hb1.age[4]``, whose net the repair split into a chain of nine buffers (about 350 ps), and ends with two hold cells (``HB4xp67``, 142.4 and 159.5 ps) that the tree stage's hold repair put before the macro's 50 ps hold time, against about 100 ps of hold buffering that the plan allows on macro inputs::
+
+    lane0.halfband.hb1.age[4]$_SDFF_PN0_/CLK                 408.7
+    wire13191/Y (BUFx3_ASAP7_75t_L)                           988.2
+    hold24768/Y (HB4xp67_ASAP7_75t_R)                        1157.3
+    hold24769/Y (HB4xp67_ASAP7_75t_R)                        1353.4
+    .../memory/wdata_in[48] (fakeregfile_64x64)              1354.6
+    data required time                                        1238.4
+    slack (VIOLATED)                                          -116.3
+ The latest register on placement estimates is a word of the register block (``control.regs.gen_carrier[1].gen_word[5].word[5]`` at 491.9 ps against 326.1 ps for the earliest), the gated words whose registers lie far apart that :doc:`cts_4` found, so the spread is larger than the sixth pass's on the same estimates. Both are for the global-route stage's rounds to show.
 
 Where it stands
 ---------------
