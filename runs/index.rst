@@ -335,3 +335,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`pass_8`
+     - frozen RTL with the repairs, first global route of the global-route stage
+     - -126.0 (first global route)
+     - -28,328
+     - -22.2
+     - 0 after extra iterations
+     -
+     -

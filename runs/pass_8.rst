@@ -53,6 +53,10 @@ Synthesis and placement
      - 105.2
      -
      - 165.8
+   * - first global route, setup WNS and TNS, hold WNS (ps)
+     - -97.4, -25,158 and -16.3
+     -
+     - -126.0, -28,328 and -22.2 (1,389,840 um of wire)
 
 In the first attempt the worst twenty placement endpoints were the mixers' frequency registers (``lane0.mixer.ring_freq``, ``lane1.mixer.ring_freq`` and ``ring_phase``), where the sixth pass's were in the resamplers. The worst path runs from ``lane0.mixer.ring_ramp[1]`` through the 48-bit sum of F and G, a chain of four MAJIxp5 carry cells among 30 levels, into ``ring_freq[182]``::
 
