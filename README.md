@@ -59,9 +59,9 @@ Closed:
 - testbench written from the specification: twelve runs (seventeen tests), bit-exact against the model, passing on the repaired RTL (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check and the tests of the five repairs included; gate-level simulation passed on the sixth pass's synthesized and final netlists, and on the eighth pass's synthesized netlist of the frozen RTL (every run from three random starts and from all ones, `signoff run --only gatesim`, whose final-netlist half could not run for want of a final database)
 - repairs of the ring node's answers across resets, the restart flush, the start window of epoch loads and the reset assertion, each with its test or check (R12 to R15)
 - reset structure check (`make reset-check`: no asynchronous clear or set, each reset port into synchronizer first stages only) with its failing case, in CI
-- coverage (99.5% of lines and branches) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
+- coverage (99.8% of lines and branches on the frozen RTL) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
 - four-state reset simulation in Icarus, with its failing case
-- constraints for `func` and `shift`, passing `signoff run --early` and the sdc, constrained and exceptions groups, and the crossing entries for the two FIFOs and the resets (the synchronizer entry corrected after the fourth pass's run, which it failed; the group passes alone on that database)
+- constraints for `func` and `shift`, passing `signoff run --early` and the sdc, constrained and exceptions groups, and the crossing entries for the two FIFOs and the resets (the synchronizer entry corrected after the fourth pass's run, which it failed; the group passes alone on that database; the reset entries were rewritten for the synchronizers without asynchronous clear and have not run on a layout)
 - comparison with the RTL: every register, macro input and output proved on the sixth pass's final netlist
 - static IR drop: 1.97% and 1.84% on the grid with M5, M7, M8 and M9 at half pitch
 - our own floorplan, grid, scan (16 chains), placement, clock tree, global route, detailed route and finishing stages, run on the full block to GDS, the sixth pass the latest
@@ -74,11 +74,11 @@ Closed:
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
-- Layout of the repaired RTL: the eighth pass was started and not routed, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
+- Layout of the repaired RTL: the eighth pass reached the global-route stage (-116.3 ps after the tree stage's repair, at a history macro's write data behind two hold cells, and -126.0 ps at its first global route, with no overflow) and was not routed in detail, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
 - Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the elastic FIFO no longer reads, so synthesis removes it; the halfband description still lists it.
 - The start window of epoch loads is tested only for carriers enabled while the ADC is idle, not for a restart in mid-stream with a strobe in the window.
-- Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`).
+- Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and the stage's change that extracts in a session of its own and takes off the wires of nets that touch a pin away from its access points (`runs/pass_7.rst`) has not run on a routed block. A trial that padded the cells of crowded bins crashed the detailed placer (`runs/pass_7.rst`). and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`).
 - Clock tree: 67.5 ps of skew at the slow corner on the sixth pass's routed tree, against the specification's 60 ps (our layout check). Where the fourth pass's spread came from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed in `runs/cts_5.rst`.
 - Electrical: 9 pins over the slew limit at the slow corner on the sixth pass, up to 371.5 ps against 320 ps.
 - Detailed routing peaks at 47.8 GB resident with 9 to 23 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard. It took 1 h 45 min to 2 h 15 min on the fourth pass and 4 h on the sixth, whose last passes worked on the crowded strip above the centre transit fence.
