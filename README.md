@@ -78,7 +78,7 @@ Open:
 - Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the elastic FIFO no longer reads, so synthesis removes it; the halfband description still lists it.
 - The start window of epoch loads is tested only for carriers enabled while the ADC is idle, not for a restart in mid-stream with a strobe in the window.
-- Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and the stage's change that extracts in a session of its own and takes off the wires of nets that touch a pin away from its access points (`runs/pass_7.rst`) has not run on a routed block. A trial that padded the cells of crowded bins crashed the detailed placer (`runs/pass_7.rst`). and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`).
+- Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`). The stage's change that extracts in a session of its own and takes off the wires of nets that touch a pin away from its access points has not run on a routed block, and a trial that padded the cells of crowded bins crashed the detailed placer (`runs/pass_7.rst`).
 - Clock tree: 67.5 ps of skew at the slow corner on the sixth pass's routed tree, against the specification's 60 ps (our layout check). Where the fourth pass's spread came from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed in `runs/cts_5.rst`.
 - Electrical: 9 pins over the slew limit at the slow corner on the sixth pass, up to 371.5 ps against 320 ps.
 - Detailed routing peaks at 47.8 GB resident with 9 to 23 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard. It took 1 h 45 min to 2 h 15 min on the fourth pass and 4 h on the sixth, whose last passes worked on the crowded strip above the centre transit fence.
