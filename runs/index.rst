@@ -343,3 +343,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0 after extra iterations
      -
      -
+   * - :doc:`pass_8`
+     - frozen RTL with the repairs, global-route stage after its first round's route
+     - -15.5 (global route)
+     - -348
+     - +8.1
+     -
+     -
+     -

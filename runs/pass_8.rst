@@ -57,6 +57,10 @@ Synthesis and placement
      - -97.4, -25,158 and -16.3
      -
      - -126.0, -28,328 and -22.2 (1,389,840 um of wire)
+   * - after the first round's route, setup WNS and TNS, hold WNS (ps)
+     - -16.2, -243.2 and +7.2
+     -
+     - -15.5, -348.1 and +8.1
 
 In the first attempt the worst twenty placement endpoints were the mixers' frequency registers (``lane0.mixer.ring_freq``, ``lane1.mixer.ring_freq`` and ``ring_phase``), where the sixth pass's were in the resamplers. The worst path runs from ``lane0.mixer.ring_ramp[1]`` through the 48-bit sum of F and G, a chain of four MAJIxp5 carry cells among 30 levels, into ``ring_freq[182]``::
 
@@ -78,7 +82,7 @@ The tree stage's repair left the worst endpoints at the write data of one histor
     .../memory/wdata_in[48] (fakeregfile_64x64)              1354.6
     data required time                                        1238.4
     slack (VIOLATED)                                          -116.3
- The latest register on placement estimates is a word of the register block (``control.regs.gen_carrier[1].gen_word[5].word[5]`` at 491.9 ps against 326.1 ps for the earliest), the gated words whose registers lie far apart that :doc:`cts_4` found, so the spread is larger than the sixth pass's on the same estimates. Both are for the global-route stage's rounds to show.
+ The latest register on placement estimates is a word of the register block (``control.regs.gen_carrier[1].gen_word[5].word[5]`` at 491.9 ps against 326.1 ps for the earliest), the gated words whose registers lie far apart that :doc:`cts_4` found, so the spread is larger than the sixth pass's on the same estimates. The global-route stage's first round repaired both: after its route the block read -15.5 ps of setup (TNS -348.1 ps) and +8.1 ps of hold, close to the sixth pass at the same point.
 
 Where it stands
 ---------------
