@@ -351,3 +351,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`pass_8`
+     - frozen RTL with the repairs, end of the global-route stage; core tree spread 123.1 ps (slow) and 68.5 ps (fast)
+     - -18.4 (global route)
+     - -189
+     - +3.5
+     - 0
+     -
+     -

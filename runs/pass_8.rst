@@ -61,6 +61,22 @@ Synthesis and placement
      - -16.2, -243.2 and +7.2
      -
      - -15.5, -348.1 and +8.1
+   * - end of the stage (second round's route), setup WNS and TNS, hold WNS (ps)
+     - -8.6, -31.1 and +4.4
+     -
+     - -18.4, -189.3 and +3.5 (1,447,902 um of wire, no overflow, no antenna net)
+   * - tree at the end of the stage, slow: arrival range and spread (ps)
+     - up to 420.1, 64.2
+     -
+     - 349.4 to 472.5, 123.1
+   * - tree at the end of the stage, fast: spread (ps)
+     - 37.5
+     -
+     - 68.5
+   * - worst clock-pin slew, slow (ps)
+     - 47.6
+     -
+     - 48.9, none over 80
 
 In the first attempt the worst twenty placement endpoints were the mixers' frequency registers (``lane0.mixer.ring_freq``, ``lane1.mixer.ring_freq`` and ``ring_phase``), where the sixth pass's were in the resamplers. The worst path runs from ``lane0.mixer.ring_ramp[1]`` through the 48-bit sum of F and G, a chain of four MAJIxp5 carry cells among 30 levels, into ``ring_freq[182]``::
 
@@ -87,4 +103,4 @@ The tree stage's repair left the worst endpoints at the write data of one histor
 Where it stands
 ---------------
 
-The pass went on into the tree and global-route stages, which could not end in the session, and nothing of it was routed in detail, finished or signed off. The table in :doc:`index` gives the last stage read.
+The global-route stage ended at -18.4 ps of setup and +3.5 ps of hold on global-route parasitics, which is near closure, but the core tree's spread doubled against the sixth pass (123.1 ps at the slow corner against the specification's 60 ps, and a latest arrival of 472.5 ps against 450 ps). The placement estimates had already shown it after the tree stage, led by the register block's gated words, so the tree is the first thing to read on this database before a detailed route. The pass was not routed in detail, finished or signed off, because synthesis through detailed route and sign-off take about ten hours on this machine, more than was left.

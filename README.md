@@ -74,7 +74,7 @@ Closed:
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
-- Layout of the repaired RTL: the eighth pass reached the global-route stage (-116.3 ps after the tree stage's repair, at a history macro's write data behind two hold cells, -126.0 ps at its first global route with no overflow, and -15.5 ps of setup and +8.1 ps of hold after its first repair round's route, on global-route parasitics) and was not routed in detail, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
+- Layout of the repaired RTL: the eighth pass reached the global-route stage (-116.3 ps after the tree stage's repair, at a history macro's write data behind two hold cells, -126.0 ps at its first global route with no overflow, and -18.4 ps of setup and +3.5 ps of hold at the end of the stage, on global-route parasitics, with the core tree's spread at 123.1 ps against 60 ps at the slow corner) and was not routed in detail, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
 - Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the elastic FIFO no longer reads, so synthesis removes it; the halfband description still lists it.
 - The start window of epoch loads is tested only for carriers enabled while the ADC is idle, not for a restart in mid-stream with a strobe in the window.
