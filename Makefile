@@ -7,7 +7,7 @@ LAYOUT_DB ?= build/rxfe/6_final.odb
 LAYOUT_WORK ?= build/layout_checks
 SIGNOFF := signoff run signoff/rxfe.toml -j $(THREADS)
 
-.PHONY: route-eco-case help ci signoff vectors model-test bench mutants mutant-proofs mutant-cases fourstate reset-check check-floorplan scan-shift check-layout layout-cases
+.PHONY: route-eco-case help ci signoff vectors model-test bench mutants mutant-proofs mutant-cases vector-headers fourstate reset-check check-floorplan scan-shift check-layout layout-cases
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -17,6 +17,7 @@ help:
 	@echo "make mutants         signoff coverage and mutants"
 	@echo "make mutant-proofs   HB2 survivors proved equivalent, and the miter's two failing cases"
 	@echo "make mutant-cases    bench group on patched scratch copies: the read enable caught, the same-edge arrival not"
+	@echo "make vector-headers  the bench of the last make bench stops on vector files without the generator line"
 	@echo "make fourstate       four-state reset simulation in Icarus"
 	@echo "make reset-check     no asynchronous clear or set, and each reset port into synchronizers only"
 	@echo "make synth | floorplan | pdn | place | picture   the flow, stage by stage"
@@ -55,6 +56,9 @@ mutant-cases:
 	bash scripts/mutant_bench.sh outbuf_read_enable_high
 	bash scripts/mutant_bench.sh outbuf_read_enable_high_lane1_carrier1
 	status=0; bash scripts/mutant_bench.sh elastic_slot_arrival_low || status=$$?; test $$status -eq 1
+
+vector-headers:
+	bash scripts/vector_headers.sh
 
 fourstate:
 	bash scripts/fourstate.sh

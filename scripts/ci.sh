@@ -26,6 +26,7 @@ flow_result() {
 step "model tests" python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step "vectors up to date" bash -c 'python3 model/make_vectors.py --out build/ci/vectors > /dev/null && diff -r -q tb/vectors build/ci/vectors'
 step "signoff lock, design, bench" signoff_ok build/ci/bench.log -j "$threads" --only lock,design,bench --out build/signoff/ci_bench
+step "bench stops on vector files without the generator line" bash scripts/vector_headers.sh build/signoff/ci_bench/bench/obj/bench
 step "signoff coverage, mutants" signoff_ok build/ci/mutants.log -j "$threads" --only coverage,mutants --out build/signoff/ci_mutants
 step "four-state reset simulation" bash scripts/fourstate.sh
 step "four-state check fails on its bad case" bash -c '! bash scripts/fourstate.sh tests/cases/fourstate_bad/rxfe.sv > build/ci/fourstate_bad.log && grep -q "^FOURSTATE FAIL: [0-9]* unknown control outputs" build/ci/fourstate_bad.log'

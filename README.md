@@ -84,7 +84,6 @@ Open:
 - Detailed routing peaks at 47.8 GB resident with 9 to 23 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard. It took 1 h 45 min to 2 h 15 min on the fourth pass and 4 h on the sixth, whose last passes worked on the crowded strip above the centre transit fence.
 - Kit-update ECO: run on the fourth pass's database, which is not closed, so its sign-off carries the block's misses (setup -505.1 ps and hold -16.6 ps on the raised wires, port skew and clock slew, the layout check's tree bars) and an RTL comparison against a newer RTL (`runs/eco_4.rst`). The ECO's scan shift was not run, for want of that pass's chain list. The ECO on a closed database, and its record with `--record` from `make signoff`, wait for closure.
 - Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
-- The vector files carry no line naming their generator, because the bench reads them as plain records; `doc/verification.rst` says they are written by `model/make_vectors.py`, and CI checks that they equal its output.
 
 ## Tools
 
@@ -92,13 +91,14 @@ The project needs the installed tools of this machine kind: OpenROAD-flow-script
 
 ## Use
 
-The test command is `make ci`, which runs the model tests, the bench, coverage and mutants, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check, and ends with a line `ci: N passed, N failed`.
+The test command is `make ci`, which runs the model tests, the bench and its check of the vector files' generator line, coverage and mutants, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make bench` | `signoff run signoff/rxfe.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants |
 | `make vectors` | regenerates `tb/vectors` from `model/make_vectors.py` |
+| `make vector-headers` | runs the bench of the last `make bench` on vector files that lack the generator line, one kind of file at a time, and expects it to stop on each |
 | `make fourstate` | four-state reset simulation, and its failing case |
 | `make place` | ORFS synthesis and our own floorplan, power grid, scan and placement stages, in `build/rxfe/` |
 | `make check-floorplan` | floorplan and scan check on the placed database, and its failing cases |
