@@ -16,7 +16,7 @@ help:
 	@echo "make bench           signoff lock, design and bench groups"
 	@echo "make mutants         signoff coverage and mutants"
 	@echo "make mutant-proofs   HB2 survivors proved equivalent, and the miter's two failing cases"
-	@echo "make mutant-cases    bench group on patched scratch copies: the read enable caught, the same-edge arrival not"
+	@echo "make mutant-cases    bench group on patched scratch copies: the read enable and the start window before R14 caught, the same-edge arrival not"
 	@echo "make vector-headers  the bench of the last make bench stops on vector files without the generator line"
 	@echo "make fourstate       four-state reset simulation in Icarus"
 	@echo "make reset-check     no asynchronous clear or set, and each reset port into synchronizers only"
@@ -55,6 +55,7 @@ mutant-proofs:
 mutant-cases:
 	bash scripts/mutant_bench.sh outbuf_read_enable_high
 	bash scripts/mutant_bench.sh outbuf_read_enable_high_lane1_carrier1
+	bash scripts/mutant_bench.sh start_window_per_loop
 	status=0; bash scripts/mutant_bench.sh elastic_slot_arrival_low || status=$$?; test $$status -eq 1
 
 vector-headers:

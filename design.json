@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=backpressure +seed=2",
       "+test=adc_early",
-      "+test=epoch_sweep,epoch_start",
+      "+test=epoch_sweep,epoch_start,epoch_restart",
       "+test=ring,test_mode +seed=3",
       "+test=resets,reset_answers +seed=4",
       "+test=drift",

@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work began, by work
      - medium
      - A strobe lands between the mixer's start edge and the resampler's start edge of a starting carrier, so one loop takes the loaded fields and the other starts from the initial values.
      - One start window for both loops, up to *t(s*\ :sub:`0`\ *)* + 1 + max(1, c). A load in it is lost in both.
-     - bench run ``test=epoch_sweep,epoch_start`` (vector case ``epoch_start``), model tests
+     - bench run ``test=epoch_sweep,epoch_start,epoch_restart`` (vector cases ``epoch_start`` and ``epoch_restart``), model tests
    * - R15
      - high
      - A reset port falls in the cycle of a segment commit. Its asynchronous assertion reached the staging words and the schedule's memory write on different core edges, so the memories could be written from cleared or partly cleared words.

@@ -20,8 +20,8 @@ Runs
      - demodulator stalls on both streams, an output buffer filled until it overflows, the flag, and delivery after the stall
    * - ``test=adc_early``
      - ADC valids that come too soon are dropped and flagged; the accepted samples stay bit-exact
-   * - ``test=epoch_sweep,epoch_start``
-     - strobes over every slot phase of both lanes, strobes for one carrier on consecutive edges, and a segment commit meeting an epoch. Then carriers started in ADC pauses, each with one strobe landing 0 to 5 edges after its sample 0, so that every carrier of both lanes meets a load on each edge from *t(s*\ :sub:`0`\ *)* + 1 to + 4. A load up to *t(s*\ :sub:`0`\ *)* + 1 + max(1, c) is lost in both loops, and a later one reaches both; every output bit-exact
+   * - ``test=epoch_sweep,epoch_start,epoch_restart``
+     - strobes over every slot phase of both lanes, strobes for one carrier on consecutive edges, and a segment commit meeting an epoch. Then carriers started in ADC pauses, each with one strobe landing 0 to 5 edges after its sample 0, so that every carrier of both lanes meets a load on each edge from *t(s*\ :sub:`0`\ *)* + 1 to + 4. A load up to *t(s*\ :sub:`0`\ *)* + 1 + max(1, c) is lost in both loops, and a later one reaches both; every output bit-exact. Last, 276 restarts in mid-stream (``epoch_restart``): each stops one carrier in both lanes and starts it again by two ``ENABLE`` writes on consecutive ring edges while the ADCs (samples 4 or 5 edges apart) and the other three carriers run, with one strobe for it whose segment differs from the ``INIT_*`` fields in F, G, R and Q. The load moves one edge later at each of a carrier's 69 restarts, so that every carrier of both lanes meets a load on each edge from *t(s*\ :sub:`0`\ *)* to *t(s*\ :sub:`0`\ *)* + 2 + max(1, c), whatever the delay from the writes to sample 0 within the answer limit, as long as it never shrinks. The bench finds each run's sample 0 from its outputs and fails on a claimed offset that no run met; every output bit-exact
    * - ``test=ring,test_mode``
      - ring words back to back, reads of every register, unmapped addresses, other nodes' words, response slots. Then distinct words in the ring registers, ``test_mode`` high for 40 cycles, and every ``ENABLE``, ``FIFO_LEVEL``, ``HB1_COEF``, ``SEG_DATA``, ``SEG_ADDR`` and ``INIT_*`` register reading one common word afterwards. Last, for each carrier in turn, that carrier alone runs in both lanes until it has given more than 128 outputs, the streams drain, and both streams must show their last sample taken on each of 8 edges with ``test_mode`` high (:doc:`specification`, Clocks, resets and modes)
    * - ``test=resets,reset_answers``
@@ -54,14 +54,14 @@ The model writes the vector files of a case into ``tb/vectors/`` (``python3 mode
     The expected outputs, each as ``L C IIII QQQQ`` (lane, carrier, 16-bit I and Q). Lines of one lane and carrier are in the order in which that carrier's samples leave the block. The order between carriers is not checked.
 
 ``CASE.info``
-    ``outputs N`` (the number of lines in ``CASE.exp``) and ``cycles N`` (the number of stimulus words), for the bench's own bookkeeping, and ``enable C M L`` lines: at stimulus cycle C the bench writes ``ENABLE`` = M over the ring, and the write must be answered before cycle L. A ``restart R C M L`` line stalls both streams from cycle R, sends ``ENABLE`` = M and ``ENABLE`` = 0xFF on consecutive ring edges from cycle C, and releases the streams 50 to 300 cycles after both are answered, which must be before cycle L.
+    ``outputs N`` (the number of lines in ``CASE.exp``) and ``cycles N`` (the number of stimulus words), for the bench's own bookkeeping, and ``enable C M L`` lines: at stimulus cycle C the bench writes ``ENABLE`` = M over the ring, and the write must be answered before cycle L. A ``restart R C M L`` line stalls both streams from cycle R, sends ``ENABLE`` = M and ``ENABLE`` = 0xFF on consecutive ring edges from cycle C, and releases the streams 50 to 300 cycles after both are answered, which must be before cycle L. A ``live_restart C M E L`` line sends the same two writes from cycle C while the ADCs and the streams run, the restarted carriers' load lands on edge E, and both writes must be answered before cycle L. These lines must be evenly spaced, and the bench sends each pair a fixed number of ring edges after the first pair, slightly more than the spacing, so that the delay from the writes to the lane samples can only grow. ``cover N C D`` lines name the offsets D of a load from sample 0 that the case claims for lane N and carrier C.
 
 ``CASE.starts``
-    For a case with ``restart`` lines, the outputs of each restarted carrier's new run for every lane sample at which it may start, as ``S L C IIII QQQQ`` (start sample, lane, carrier, I and Q). ``CASE.exp`` then holds a restarted carrier's outputs up to its first one after the ADC pause before the restart. The bench drops that one unless its stream shows it when the writes are sent, and takes the start sample from the lane samples accepted between the second write's request and two edges after its answer.
+    For a case with ``restart`` lines, the outputs of each restarted carrier's new run for every lane sample at which it may start, as ``S L C IIII QQQQ`` (start sample, lane, carrier, I and Q). ``CASE.exp`` then holds a restarted carrier's outputs up to its first one after the ADC pause before the restart. The bench drops that one unless its stream shows it when the writes are sent, and takes the start sample from the lane samples accepted between the second write's request and two edges after its answer. With ``live_restart`` lines ``CASE.exp`` is empty, and the list holds every run of every carrier, its first run from sample 0 included, up to the latest edge at which the carrier's next restart may stop it. The bench divides a carrier's outputs 40 edges after each answer. Each part must begin like exactly one listed run from its window and hold at least three outputs, and the last part must match a listed run whole.
 
 The first lane sample (*s* = 0) of both lanes comes in the stimulus, so the bench must not drive an ADC valid between reset and the end of the configuration. The demodulator is always ready in a vector case, except in the stalls of its ``restart`` lines. The bench keeps the core clock running after the last stimulus word until every expected output has arrived, or the watchdog fires.
 
-Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``cadence_16``, ``cadence_4``, ``cadence_27``, ``restart``, ``epoch_start`` and ``flush``. They are generated files: ``model/make_vectors.py`` rewrites them all, and CI checks that they equal what it writes.
+Cases: ``workload``, ``adc_early``, ``epoch_sweep``, ``drift``, ``rounding``, ``cadence_16``, ``cadence_4``, ``cadence_27``, ``restart``, ``epoch_start``, ``flush`` and ``epoch_restart``. They are generated files: ``model/make_vectors.py`` rewrites them all, and CI checks that they equal what it writes.
 
 Surviving mutants
 -----------------
@@ -95,6 +95,6 @@ The HB2 proofs take as input rules the job properties that HB1 gives (:doc:`half
 
 Three points stay open. The HB1 job rules that the HB2 proofs assume are stated in :doc:`halfband` but proved nowhere, and the bench does not check them at the ports. The output-job mutant in test mode and the elastic same-edge arrival rest on arguments, not on a proof or a case. The test-mode stream check has run on RTL only, not in gate-level simulation.
 
-``make mutant-proofs`` repeats every proof above together with the two runs that must differ, and ``make mutant-cases`` the three bench runs on patched copies. Neither is part of CI.
+``make mutant-proofs`` repeats every proof above together with the two runs that must differ, and ``make mutant-cases`` the bench runs on patched copies: the three above, and the RTL's start window as it was before R14 (:doc:`design_review`), which ``epoch_start`` and ``epoch_restart`` must catch. With that patch built by hand, ``epoch_start`` stops at 20 errors and ``epoch_restart`` alone gives 9, one in each carrier of both lanes and the first at a load one edge after sample 0 of lane 0 carrier 0 (``make mutant-cases`` itself has not been run with it). Neither target is part of CI.
 
 The read-enable row replaces an earlier argument that only the macro's pins show that mutant. Test mode shows it at the demodulator ports.

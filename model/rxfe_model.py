@@ -453,9 +453,10 @@ class Rxfe:
         result.outputs.sort(key=lambda o: (o.edge, o.lane, o.carrier))
         return result
 
-    def run_carrier(self, result, lane, carrier, samples, start):
+    def run_carrier(self, result, lane, carrier, samples, start, end=None):
+        """Run one carrier from lane sample `start`, up to but not including lane sample `end`."""
         registers = self.registers
-        times = result.accept_times[lane]
+        times = result.accept_times[lane][:end]
         last_lost = start_edge(times, start, carrier)
         loads = [load for load in result.loads[carrier] if load[0] > last_lost]
         freq, ramp, rate, rate_ramp = registers.carrier_fields(carrier)

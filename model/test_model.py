@@ -1,7 +1,7 @@
 import pytest
 
 from rxfe_model import (HB1_DEFAULT, HB2_COEF, SINE_TABLE, Cic, Halfband, Mixer, ModelError,
-                        Registers, Resampler, Rxfe, interpolate, pack_word, sine, split_words,
+                        Registers, Resampler, Result, Rxfe, interpolate, pack_word, sine, split_words,
                         unpack_word)
 
 
@@ -247,6 +247,47 @@ def test_load_after_start_reaches_both_loops():
             assert loaded != initial
             # Both loops' next updates come after the edge, so one edge later loads the same
             assert start_case(carrier, last_lost + 2, segment) == loaded
+
+
+def restart_run(carrier, offset, end=None):
+    """Outputs of lane 0 carrier `carrier` restarted at lane sample 60 while the ADC runs, with one strobe for it
+    landing `offset` edges after that sample (none for None)."""
+    freq, ramp, rate, rate_ramp = START_FIELDS
+    segment = (freq + (1 << 41), -77, rate - (1 << 40), 123)
+    words = (split_words(freq, 3) + split_words(ramp, 2) + split_words(rate, 3) + split_words(rate_ramp, 2))
+    writes = [(0x003, 4)] + [(0x020 + 16 * carrier + k, word) for k, word in enumerate(words)]
+    words = split_words(segment[0], 3) + split_words(segment[1], 2) + split_words(segment[2], 3)
+    words += split_words(segment[3], 2)
+    writes += [(0x01A, carrier << 6)] + [(0x010 + k, word) for k, word in enumerate(words)]
+    writes += [(0x01B, 1), (0x002, 0x0F)]
+    model = Rxfe()
+    model.configure(writes)
+
+    times = [4 * s + s // 3 for s in range(250)]
+    samples = [((s * 733) % 3001 - 1500, (s * 1171) % 2999 - 1499) for s in range(len(times))]
+    accepted = dict(zip(times, samples))
+    strobe_edge = None if offset is None else times[60] + offset - 5
+    stimulus = [pack_word(adc0=accepted.get(edge), strobe=carrier if edge == strobe_edge else None)
+                for edge in range(times[-1] + 40)]
+    result = model.run(stimulus)
+    assert result.accept_times[0] == times
+    again = Result([], result.accept_times, result.early, result.loads)
+    model.run_carrier(again, 0, carrier, samples, start=60, end=end)
+    return again.carrier_outputs(0, carrier)
+
+
+def test_restart_in_mid_stream():
+    for carrier in range(4):
+        last_lost = 1 + max(1, carrier)
+        initial = restart_run(carrier, None)
+        assert len(initial) > 15
+        for offset in range(-6, last_lost + 1):
+            assert restart_run(carrier, offset) == initial, (carrier, offset)
+        assert restart_run(carrier, last_lost + 1) != initial
+
+        # A run cut at a lane sample is the start of the whole run
+        short = restart_run(carrier, 0, end=150)
+        assert 0 < len(short) < len(initial) and short == initial[:len(short)]
 
 
 # Registers and stimulus

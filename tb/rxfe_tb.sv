@@ -28,7 +28,7 @@ module rxfe_tb;
 
   typedef enum int {REG_NONE, REG_RO, REG_RW, REG_W1C, REG_WO, REG_SPARE} reg_kind_t;
   typedef enum int {TXN_REQUEST, TXN_RAW, TXN_SPARE} txn_type_t;
-  typedef enum int {CMP_NONE, CMP_STRICT, CMP_RECORD, CMP_RESTART} compare_t;
+  typedef enum int {CMP_NONE, CMP_STRICT, CMP_RECORD, CMP_RESTART, CMP_RUNS} compare_t;
   typedef enum int {READY_ON, READY_RANDOM, READY_OFF, READY_PATTERN} ready_t;
   typedef enum int {ADC_IDLE, ADC_RANDOM, ADC_DC} adc_t;
   typedef logic [15:0] segment_t[$];
@@ -714,6 +714,7 @@ module rxfe_tb;
   compare_t compare_mode [8];
   logic [31:0] expected [8][$];
   logic [31:0] observed [8][$];
+  longint observed_cycle [8][$];
   longint output_count [8];
   longint output_first_cycle [8];
   longint output_last_cycle [8];
@@ -827,6 +828,10 @@ module rxfe_tb;
         end
       end
       CMP_RECORD: observed[k].push_back(value);
+      CMP_RUNS: begin
+        observed[k].push_back(value);
+        observed_cycle[k].push_back(cycle);
+      end
       CMP_RESTART: begin
         if (expected[k].size() == 0) observed[k].push_back(value);
         else begin
@@ -923,6 +928,7 @@ module rxfe_tb;
         if (e >= core_first_edge && e - adc_last_accept[n] >= 4) begin
           adc_accepted[n]++;
           adc_last_accept[n] = e;
+          if (stim_on) stim_times[n].push_back(e - stim_start_edge);
         end
       end
     end
@@ -982,6 +988,14 @@ module rxfe_tb;
   longint restart_first[$];
   longint restart_last[$];
   longint stim_accept_base [2];
+  longint stim_times [2][$];
+  longint live_cycle[$];
+  int live_mask[$];
+  longint live_load[$];
+  longint live_limit[$];
+  int cover_lane[$];
+  int cover_carrier[$];
+  int cover_offset[$];
 
   // A vector file that does not open with the generator's line was not written by the model, so the run stops
   function automatic int open_vector(string name, string kind);
@@ -1015,6 +1029,13 @@ module rxfe_tb;
     restart_cycle.delete();
     restart_mask.delete();
     restart_limit.delete();
+    live_cycle.delete();
+    live_mask.delete();
+    live_load.delete();
+    live_limit.delete();
+    cover_lane.delete();
+    cover_carrier.delete();
+    cover_offset.delete();
     while ($fgets(line, file) > 0) begin
       longint mask;
       longint limit;
@@ -1034,6 +1055,19 @@ module rxfe_tb;
         restart_cycle.push_back(cycle);
         restart_mask.push_back(int'(mask));
         restart_limit.push_back(limit);
+      end
+      if (key == "live_restart") begin
+        if ($sscanf(line, "%s %h %h %h %h", key, value, mask, cycle, limit) != 5) fatal($sformatf("%s.info: bad line '%s'", name, line));
+        live_cycle.push_back(value);
+        live_mask.push_back(int'(mask));
+        live_load.push_back(cycle);
+        live_limit.push_back(limit);
+      end
+      if (key == "cover") begin
+        if ($sscanf(line, "%s %h %h %h", key, value, cycle, mask) != 4) fatal($sformatf("%s.info: bad line '%s'", name, line));
+        cover_lane.push_back(int'(value));
+        cover_carrier.push_back(int'(cycle));
+        cover_offset.push_back(int'(mask));
       end
     end
     $fclose(file);
@@ -1067,6 +1101,7 @@ module rxfe_tb;
     for (int k = 0; k < 8; k++) begin
       expected[k].delete();
       observed[k].delete();
+      observed_cycle[k].delete();
       output_count[k] = 0;
       compare_mode[k] = k < 4 ? lane0_mode : lane1_mode;
     end
@@ -1093,7 +1128,7 @@ module rxfe_tb;
     restart_index.delete();
     restart_first.delete();
     restart_last.delete();
-    if (restart_cycle.size() == 0) return;
+    if (restart_cycle.size() == 0 && live_cycle.size() == 0) return;
     file = open_vector(name, ".starts");
     if (file == 0) return;
     while ($fscanf(file, "%h %h %h %h %h\n", start, lane, carrier, i, q) == 5) begin
@@ -1111,7 +1146,10 @@ module rxfe_tb;
     lane_masked[1] = 1'b0;
     core_sync();
     stim_start_edge = core_cycle + 1;
-    for (int n = 0; n < 2; n++) stim_accept_base[n] = adc_accepted[n];
+    for (int n = 0; n < 2; n++) begin
+      stim_accept_base[n] = adc_accepted[n];
+      stim_times[n].delete();
+    end
     stim_on = 1'b1;
   endtask
 
@@ -1263,18 +1301,26 @@ module rxfe_tb;
     for (int n = 0; n < 2; n++) ready_mode[n] = READY_ON;
   endtask
 
+  // How many of the outputs the listed run from a lane sample begins with, or -1 when none is listed
+  function automatic int listed_prefix(int k, longint start, logic [31:0] outputs[$]);
+    longint key = 8 * start + k;
+    int length = 0;
+    if (!start_runs.exists(key)) begin
+      error($sformatf("lane %0d carrier %0d: no run listed from lane sample %0d", k / 4, k % 4, start));
+      return -1;
+    end
+    while (length < outputs.size() && length < start_runs[key].size() && outputs[length] == start_runs[key][length])
+      length++;
+    return length;
+  endfunction
+
   function automatic void check_restart(int k, longint first, longint last);
     longint best = -1;
     int best_length = -1;
     for (longint start = first; start <= last; start++) begin
       longint key = 8 * start + k;
-      int length = 0;
-      if (!start_runs.exists(key)) begin
-        error($sformatf("lane %0d carrier %0d: no run listed from lane sample %0d", k / 4, k % 4, start));
-        return;
-      end
-      while (length < observed[k].size() && length < start_runs[key].size() && observed[k][length] == start_runs[key][length])
-        length++;
+      int length = listed_prefix(k, start, observed[k]);
+      if (length < 0) return;
       if (length == observed[k].size() && length == start_runs[key].size()) begin
         $display("lane %0d carrier %0d: %0d outputs after the restart, the run from lane sample %0d", k / 4, k % 4,
                  length, start);
@@ -1295,6 +1341,173 @@ module rxfe_tb;
     else
       error($sformatf("lane %0d carrier %0d: %0d outputs after the restart, the run from lane sample %0d gives %0d",
                       k / 4, k % 4, observed[k].size(), best, start_runs[8 * best + k].size()));
+  endfunction
+
+  // Restarts in mid-stream. At each restart the carriers whose bits are clear in the mask are stopped and started
+  // again by two ENABLE writes on consecutive ring edges while the ADC and the streams run, and the case has one
+  // strobe for them. The restarts are evenly spaced and their writes go out on ring edges the same number apart,
+  // slightly more than the spacing, so the delay from the writes to the lane samples never shrinks.
+  longint live_split [8][$];
+  longint live_first [8][$];
+  longint live_last [8][$];
+  longint live_load_edge [8][$];
+  longint live_restart_cycle [8][$];
+  bit live_met [longint];
+
+  task automatic test_epoch_restart();
+    string name = "epoch_restart";
+    longint ring_base = 0;
+    longint ring_step = 0;
+    longint spacing = 0;
+    string missing = "";
+
+    start_common();
+    read_info(name);
+    send_cfg(name);
+    load_expected(name, CMP_RUNS, CMP_RUNS);
+    load_starts(name);
+    if (live_cycle.size() < 2) fatal($sformatf("%s.info lists fewer than two restarts", name));
+    deadline = $realtime + (info_cycles + 20000) * core_period + 20000.0;
+    live_met.delete();
+    start_stim(name);
+    for (int k = 0; k < 8; k++) begin
+      live_split[k].delete();
+      live_first[k].delete();
+      live_last[k].delete();
+      live_load_edge[k].delete();
+      live_restart_cycle[k].delete();
+      live_split[k].push_back(stim_start_edge);
+      live_first[k].push_back(0);
+      live_last[k].push_back(0);
+      live_load_edge[k].push_back(-1);
+      live_restart_cycle[k].push_back(0);
+    end
+
+    spacing = live_cycle[1] - live_cycle[0];
+    ring_step = longint'($floor(spacing * core_period / RING_PERIOD + 0.5));
+    if (ring_step * RING_PERIOD < spacing * core_period)
+      fatal($sformatf("%s: %0d ring edges are shorter than the restart spacing of %0d cycles", name, ring_step, spacing));
+    ring_base = ring_edge + 1;
+    while (ring_edge_time(ring_base) < core_edge_time(stim_start_edge + live_cycle[0])) ring_base++;
+
+    foreach (live_cycle[i]) begin
+      longint target = ring_base + i * ring_step;
+      longint first [2];
+      int ids [2];
+      if (live_cycle[i] - live_cycle[0] != i * spacing) fatal($sformatf("%s: restart %0d is off the restart spacing", name, i));
+      while (ring_edge < target - 2) ring_sync();
+      if (ring_edge > target - 2) fatal($sformatf("%s: restart %0d missed ring edge %0d", name, i, target));
+      ids[0] = ring_write(ADDR_ENABLE, live_mask[i]);
+      ids[1] = ring_write(ADDR_ENABLE, 'hff);
+      txn_not_before[ids[0]] = ring_edge_time(target) - 0.1;
+      txn_not_before[ids[1]] = ring_edge_time(target + 1) - 0.1;
+      while (!txn_sent[ids[1]]) core_sync();
+      if (txn_edge[ids[0]] != target || txn_edge[ids[1]] != target + 1)
+        fatal($sformatf("%s: restart %0d writes went out on ring edges %0d and %0d, not %0d and %0d", name, i,
+                        txn_edge[ids[0]], txn_edge[ids[1]], target, target + 1));
+      for (int n = 0; n < 2; n++) first[n] = lane_sample_count(n) - 1;
+      ring_wait_done(ids[1]);
+      if (!txn_done[ids[0]] || core_cycle - stim_start_edge >= live_limit[i])
+        fatal($sformatf("%s: ENABLE writes %02h and ff answered at stim cycle %0d, after %0d", name, live_mask[i],
+                        core_cycle - stim_start_edge, live_limit[i]));
+      core_wait(3);
+
+      // The old run ends with the sample shown at its stop, by then long past, and the new one needs four HB2
+      // words for its first output, so 40 edges after the answer divide the two
+      for (int k = 0; k < 8; k++) begin
+        if ((live_mask[i] >> k) & 1) continue;
+        live_split[k].push_back(core_cycle + 40);
+        live_first[k].push_back(first[k / 4]);
+        live_last[k].push_back(lane_sample_count(k / 4));
+        live_load_edge[k].push_back(live_load[i]);
+        live_restart_cycle[k].push_back(live_cycle[i]);
+      end
+    end
+
+    wait_stim_done();
+    if (stim_words != info_cycles)
+      error($sformatf("%s.stim has %0d words, %s.info says %0d", name, stim_words, name, info_cycles));
+    core_wait(1500);
+    for (int k = 0; k < 8; k++) check_live_runs(k);
+
+    foreach (cover_lane[i])
+      if (!live_met.exists(live_key(cover_lane[i], cover_carrier[i], cover_offset[i])))
+        missing = {missing, $sformatf(" (lane %0d carrier %0d offset %0d)", cover_lane[i], cover_carrier[i],
+                                      cover_offset[i])};
+    if (missing != "") error({name, ": offsets not covered", missing});
+  endtask
+
+  function automatic longint live_key(int lane, int carrier, longint offset);
+    return (4 * lane + carrier) * 4096 + offset + 2048;
+  endfunction
+
+  // Each run must begin like exactly one listed run from a lane sample of its window, with at least three
+  // outputs, since the next restart may stop it anywhere. The last run must match a listed run whole.
+  function automatic void check_live_runs(int k);
+    int next = 0;
+    string offsets = "";
+    longint delay_low = NEVER;
+    longint delay_high = -NEVER;
+    longint delay_before = -NEVER;
+    int shrank = 0;
+    for (int r = 0; r < live_split[k].size(); r++) begin
+      bit last = r + 1 == live_split[k].size();
+      longint run_end = last ? NEVER : live_split[k][r + 1];
+      logic [31:0] outputs[$];
+      longint found = -1;
+      int match_count = 0;
+      longint best = live_first[k][r];
+      int best_length = -1;
+      while (next < observed[k].size() && observed_cycle[k][next] < run_end) begin
+        outputs.push_back(observed[k][next]);
+        next++;
+      end
+      for (longint start = live_first[k][r]; start <= live_last[k][r]; start++) begin
+        longint key = 8 * start + k;
+        int length = listed_prefix(k, start, outputs);
+        if (length < 0) return;
+        if (length == outputs.size() && (!last || length == start_runs[key].size())) begin
+          match_count++;
+          found = start;
+        end else if (length > best_length) begin
+          best = start;
+          best_length = length;
+        end
+      end
+      if (match_count == 0) begin
+        if (best_length < outputs.size())
+          error($sformatf("lane %0d carrier %0d, run %0d: no run from lane samples %0d to %0d gives its %0d outputs. The closest, from %0d, differs at output %0d: %08h, expected %08h",
+                          k / 4, k % 4, r, live_first[k][r], live_last[k][r], outputs.size(), best, best_length,
+                          outputs[best_length], start_runs[8 * best + k][best_length]));
+        else
+          error($sformatf("lane %0d carrier %0d, last run: %0d outputs, the run from lane sample %0d gives %0d",
+                          k / 4, k % 4, outputs.size(), best, start_runs[8 * best + k].size()));
+        return;
+      end
+      if (match_count > 1) begin
+        error($sformatf("lane %0d carrier %0d, run %0d: its %0d outputs begin %0d listed runs", k / 4, k % 4, r,
+                        outputs.size(), match_count));
+        return;
+      end
+      if (!last && outputs.size() < 3) begin
+        error($sformatf("lane %0d carrier %0d, run %0d: %0d outputs before the next restart, expected 3 or more",
+                        k / 4, k % 4, r, outputs.size()));
+        return;
+      end
+      if (live_load_edge[k][r] >= 0) begin
+        longint offset = live_load_edge[k][r] - stim_times[k / 4][found];
+        longint delay = stim_times[k / 4][found] - live_restart_cycle[k][r];
+        if (!live_met.exists(live_key(k / 4, k % 4, offset)) && offset >= 0 && offset <= 8)
+          offsets = {offsets, $sformatf(" %0d", offset)};
+        live_met[live_key(k / 4, k % 4, offset)] = 1'b1;
+        if (delay < delay_low) delay_low = delay;
+        if (delay > delay_high) delay_high = delay;
+        if (delay < delay_before) shrank++;
+        delay_before = delay;
+      end
+    end
+    $display("lane %0d carrier %0d: %0d runs, sample 0 %0d to %0d edges after the restart cycle (%0d times earlier than at the restart before), loads met offsets%s",
+             k / 4, k % 4, live_split[k].size(), delay_low, delay_high, shrank, offsets);
   endfunction
 
   // Tests
@@ -2273,7 +2486,7 @@ module rxfe_tb;
     foreach (test_list[k])
       if (!(test_list[k] inside {"workload", "backpressure", "adc_early", "epoch_sweep", "ring", "resets", "drift", "enable",
                                  "segment", "rounding", "cadence", "stream", "test_mode", "quick_restart", "reset_answers",
-                                 "epoch_start", "flush"}))
+                                 "epoch_start", "flush", "epoch_restart"}))
         fatal($sformatf("unknown test '%s'", test_list[k]));
     started = 1'b1;
   end
@@ -2345,5 +2558,6 @@ module rxfe_tb;
   initial begin bit mine; wait (started); await_turn("reset_answers", mine); if (mine) begin test_reset_answers(); next_test(); end end
   initial begin bit mine; wait (started); await_turn("epoch_start", mine); if (mine) begin run_vectors("epoch_start"); next_test(); end end
   initial begin bit mine; wait (started); await_turn("flush", mine); if (mine) begin test_flush(); next_test(); end end
+  initial begin bit mine; wait (started); await_turn("epoch_restart", mine); if (mine) begin test_epoch_restart(); next_test(); end end
 endmodule
 

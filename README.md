@@ -39,7 +39,7 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
-The RTL is frozen at commit 049996a, which carries five repairs found after the sixth pass (R12 to R16 in `doc/design_review.rst`). The ring node keeps its record of unanswered requests through a reset of either domain, so a slot no longer takes the answer of a request sent after the reset. A stop or restart cancels a carrier's work in flight, so a restarted carrier no longer delivers an output of its old run. Both loops of a starting carrier share one start window for epoch loads, so a load reaches both or neither. Every reset is asserted in step with its clock, so a segment commit near a reset is never written from cleared staging words. The shift SDC times `scan_en` as data into every scan flop. Each RTL repair has a bench test that fails on the earlier RTL and passes now (`reset_answers`, `flush`, `epoch_start`), or, for the reset assertion, `make reset-check` and its failing case. None of the layout figures in the table comes from this RTL. Its layout, the eighth pass, was started from commit 1a863a6 and has not been routed, finished or signed off (`runs/pass_8.rst`), so the repaired block's timing, and the arrival of `scan_en` at the scan flops on a routed layout, are not measured yet.
+The RTL is frozen at commit 049996a, which carries five repairs found after the sixth pass (R12 to R16 in `doc/design_review.rst`). The ring node keeps its record of unanswered requests through a reset of either domain, so a slot no longer takes the answer of a request sent after the reset. A stop or restart cancels a carrier's work in flight, so a restarted carrier no longer delivers an output of its old run. Both loops of a starting carrier share one start window for epoch loads, so a load reaches both or neither. Every reset is asserted in step with its clock, so a segment commit near a reset is never written from cleared staging words. The shift SDC times `scan_en` as data into every scan flop. Each RTL repair has a bench test that fails on the earlier RTL and passes now (`reset_answers`, `flush`, `epoch_start`, and `epoch_restart` for restarts in mid-stream), or, for the reset assertion, `make reset-check` and its failing case. None of the layout figures in the table comes from this RTL. Its layout, the eighth pass, was started from commit 1a863a6 and has not been routed, finished or signed off (`runs/pass_8.rst`), so the repaired block's timing, and the arrival of `scan_en` at the scan flops on a routed layout, are not measured yet.
 
 The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) was the routed database before the sixth. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree was built by the tree stage with gate clones, and the global-route stage of commit beab3bb on it ended at -211.8 ps, because each route after a repair took back 140 to 250 ps of what the repair had gained, and weak cells drove nets that had grown since the stage's only electrical repair (`runs/pass_5.rst`). Its detailed route was stopped after 15 minutes, since timing was not nearly met.
 
@@ -56,7 +56,7 @@ RTL freeze was first declared at commit 9e3725b and moved to commit 049996a with
 Closed:
 - specification (`doc/`), bit-exact reference model and its vector cases
 - full RTL of every unit at `HB1_TAPS` = 23
-- testbench written from the specification: twelve runs (seventeen tests), bit-exact against the model, passing on the repaired RTL (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check and the tests of the five repairs included; gate-level simulation passed on the sixth pass's synthesized and final netlists, and on the eighth pass's synthesized netlist of the frozen RTL (every run from three random starts and from all ones, `signoff run --only gatesim`, whose final-netlist half could not run for want of a final database)
+- testbench written from the specification: twelve runs (eighteen tests), bit-exact against the model, passing on the repaired RTL (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check and the tests of the five repairs included; gate-level simulation passed on the sixth pass's synthesized and final netlists, and on the eighth pass's synthesized netlist of the frozen RTL (every run from three random starts and from all ones, `signoff run --only gatesim`, whose final-netlist half could not run for want of a final database)
 - repairs of the ring node's answers across resets, the restart flush, the start window of epoch loads and the reset assertion, each with its test or check (R12 to R15)
 - reset structure check (`make reset-check`: no asynchronous clear or set, each reset port into synchronizer first stages only) with its failing case, in CI
 - coverage (99.8% of lines and branches on the frozen RTL) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
@@ -77,7 +77,6 @@ Open:
 - Layout of the repaired RTL: the eighth pass reached the global-route stage (-116.3 ps after the tree stage's repair, at a history macro's write data behind two hold cells, -126.0 ps at its first global route with no overflow, and -18.4 ps of setup and +3.5 ps of hold at the end of the stage, on global-route parasitics, with the core tree's spread at 123.1 ps against 60 ps at the slow corner) and was not routed in detail, so no sign-off of it in either mode exists, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
 - Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the elastic FIFO no longer reads, so synthesis removes it; the halfband description still lists it.
-- The start window of epoch loads is tested only for carriers enabled while the ADC is idle, not for a restart in mid-stream with a strobe in the window.
 - Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`). The stage's change that extracts in a session of its own and takes off the wires of nets that touch a pin away from its access points has not run on a routed block, and a trial that padded the cells of crowded bins crashed the detailed placer (`runs/pass_7.rst`).
 - Clock tree: 67.5 ps of skew at the slow corner on the sixth pass's routed tree, against the specification's 60 ps (our layout check). Where the fourth pass's spread came from is in `runs/cts_4.rst`, and the tree stage with gate clones that followed in `runs/cts_5.rst`.
 - Electrical: 9 pins over the slew limit at the slow corner on the sixth pass, up to 371.5 ps against 320 ps.
