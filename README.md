@@ -49,7 +49,7 @@ The clock tree was the next cause. On the fourth pass's routed tree the 162.1 ps
 
 The kit-update ECO has run to its end on the fourth pass's database (`runs/eco_3.rst`, `runs/eco_4.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1), its detailed route from the guides of every net ended with no violation, and its own check, its failing cases and its views (`make eco-views`) ran on the result. Its sign-off run (`SIGNOFF FAIL`, 25 groups passed) reads -505.1 ps of setup and -16.6 ps of hold on the raised wires, since the database that it starts from is not closed, and its RTL comparison fails because the fourth pass's database predates the resampler's split sums in this checkout's RTL. The ECO's scan shift was not run, because the fourth pass's chain list is no longer in the build folder. A first attempt of the same route ended clean but lost its database, because the retry procedure passed the router's report path to OpenROAD's `tee` unsubstituted and then found no report. The procedure now builds that command as a list.
 
-`.ci/run` on a clean clone of commit d75bbb8, with an empty HOME, ended `ci: 12 passed, 0 failed` in 12 minutes. Later commits change only records, documents and `signoff/pending`.
+`.ci/run` on a clean clone of commit aaef91b, with an empty HOME, ended `ci: 13 passed, 0 failed` in 24 minutes, with the eighth pass's tree stage running beside it.
 
 RTL freeze was first declared at commit 9e3725b and moved to commit 049996a with the five repairs (see the specification, RTL freeze). The sixth pass was built from the RTL before the repairs, and the fourth pass from the RTL before the split delay sum.
 
