@@ -95,6 +95,6 @@ The HB2 proofs take as input rules the job properties that HB1 gives (:doc:`half
 
 Three points stay open. The HB1 job rules that the HB2 proofs assume are stated in :doc:`halfband` but proved nowhere, and the bench does not check them at the ports. The output-job mutant in test mode and the elastic same-edge arrival rest on arguments, not on a proof or a case. The test-mode stream check has run on RTL only, not in gate-level simulation.
 
-``make mutant-proofs`` repeats every proof above together with the two runs that must differ, and ``make mutant-cases`` the bench runs on patched copies: the three above, and the RTL's start window as it was before R14 (:doc:`design_review`), which ``epoch_start`` and ``epoch_restart`` must catch. With that patch built by hand, ``epoch_start`` stops at 20 errors and ``epoch_restart`` alone gives 9, one in each carrier of both lanes and the first at a load one edge after sample 0 of lane 0 carrier 0 (``make mutant-cases`` itself has not been run with it). Neither target is part of CI.
+``make mutant-proofs`` repeats every proof above together with the two runs that must differ, and ``make mutant-cases`` the bench runs on patched copies: the three above, and the RTL's start window as it was before R14 (:doc:`design_review`), which ``epoch_start`` and ``epoch_restart`` must catch. With that patch built by hand, ``epoch_start`` stops at 20 errors and ``epoch_restart`` alone gives 9, one in each carrier of both lanes and the first at a load one edge after sample 0 of lane 0 carrier 0 ``make mutant-cases`` on commit 6e71ba3 passed: the two read-enable patches stop ``test=ring,test_mode,seed=3``, the start-window patch stops the run ``test=epoch_sweep,epoch_start,epoch_restart`` at 20 errors after ``epoch_sweep`` passed, and ``elastic_slot_arrival_low`` passes every run, as the target expects. Neither target is part of CI.
 
 The read-enable row replaces an earlier argument that only the macro's pins show that mutant. Test mode shows it at the demodulator ports.

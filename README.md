@@ -59,7 +59,7 @@ Closed:
 - testbench written from the specification: twelve runs (eighteen tests), bit-exact against the model, passing on the repaired RTL (`bench_carrier_msps` 30.72), the per-carrier test-mode stream check and the tests of the five repairs included; gate-level simulation passed on the sixth pass's synthesized and final netlists, and on the eighth pass's synthesized netlist of the frozen RTL (every run from three random starts and from all ones, `signoff run --only gatesim`, whose final-netlist half could not run for want of a final database)
 - repairs of the ring node's answers across resets, the restart flush, the start window of epoch loads and the reset assertion, each with its test or check (R12 to R15)
 - reset structure check (`make reset-check`: no asynchronous clear or set, each reset port into synchronizer first stages only) with its failing case, in CI
-- coverage (99.8% of lines and branches on the frozen RTL) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`) are not in CI
+- coverage (99.8% of lines and branches on the frozen RTL) and mutants (29 of 30, 17 of 20 in control), both in CI; the HB2 survivors' proofs (`make mutant-proofs`) and the bench runs on patched copies (`make mutant-cases`, which passed on commit 6e71ba3) are not in CI
 - four-state reset simulation in Icarus, with its failing case
 - constraints for `func` and `shift`, passing `signoff run --early` and the sdc, constrained and exceptions groups, and the crossing entries for the two FIFOs and the resets (the synchronizer entry corrected after the fourth pass's run, which it failed; the group passes alone on that database; the reset entries were rewritten for the synchronizers without asynchronous clear and have not run on a layout)
 - comparison with the RTL: every register, macro input and output proved on the sixth pass's final netlist
