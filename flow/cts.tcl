@@ -216,6 +216,10 @@ foreach key [lsort [array names macro_loads]] {
   incr count
 }
 
+# The builder leaves its buffers where it put them, some on top of one
+# another, and the rounds below must see the tree as it will be placed.
+detailed_placement
+
 # Macro leaf level
 # With 50 fF of clock pins the macro leaf is slower than a register leaf.
 # One that arrives over 25 ps after the mean register at the slow corner is
@@ -480,6 +484,54 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "cts: round $round moved $moved clock gates and removed [remove_idle_buffers $block] idle buffers"
   if {!$moved} break
 }
+
+# Early gates
+# A gate whose registers still arrive over 12 ps ahead of the mean register
+# gets a buffer before its clock pin, up to three in a chain. The stream's
+# output gates hang on a register leaf five levels from the port, 34 ps
+# early, with no later gate-tree net near them to move to.
+set delayed 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set arrival [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict set arrival [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set mean_core [mean_clock_arrival core_clk slow]
+  set inserted 0
+  foreach gate $gates {
+    lassign $gate inst registers
+    set gate_mean [mean_arrival $arrival $registers]
+    if {$gate_mean eq "" || $gate_mean - $mean_core >= -12} continue
+    set clk [$inst findITerm CLK]
+    lassign [$clk getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$clk getNet] getName] \
+      -load_pins [list [$inst getName]/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name gate_delay_$delayed -net_name gate_delay_net_$delayed
+    puts [format "cts: round %d, gate_delay_%d before %s, its registers were %.1f ps early" \
+            $round $delayed [$inst getName] [expr {$mean_core - $gate_mean}]]
+    incr delayed
+    incr inserted
+  }
+  puts "cts: round $round put $inserted delay buffers before early gates"
+  if {!$inserted} break
+}
+detailed_placement
+
+# Tree cells stay where the tree was balanced
+# The repair's legalization moved leaf buffers and gate clones up to 12 um,
+# which made the register block's words 46 ps later than the rounds had left
+# them, so every later legalization works around the tree.
+set fixed 0
+foreach port {core_clk ring_clk} {
+  foreach net [nets_below [[$block findBTerm $port] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$driver isFixed]} continue
+    $driver setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "cts: $fixed tree cells fixed in place"
 
 # Port budgets
 # The SDC measures the mean clock arrival once the tree exists, so it is read

@@ -359,3 +359,11 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      - 0
      -
      -
+   * - :doc:`cts_6`
+     - tree stage legalized before its rounds, early gates delayed, tree cells fixed in place; on the eighth pass's placement, repaired; core tree 50.2 ps of spread (slow) against 109.7
+     - -100.8 (tree, repaired)
+     - -3,633
+     - -18.0
+     -
+     -
+     -
