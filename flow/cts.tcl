@@ -357,6 +357,15 @@ proc slow_arrival {iterm} {
   return [sta::time_sta_ui [dict get $found core_clk slow]]
 }
 
+# Slow arrival at each core_clk sink
+proc register_arrivals {} {
+  set arrival [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict set arrival [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $arrival
+}
+
 proc mean_arrival {arrival pins} {
   set sum 0.0
   set count 0
@@ -430,10 +439,7 @@ foreach inst [$block getInsts] {
 array unset extra_gates
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
-  set arrival [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    dict set arrival [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
-  }
+  set arrival [register_arrivals]
   set mean_core [mean_clock_arrival core_clk slow]
   set nets [gate_tree_nets $gates]
 
@@ -493,10 +499,7 @@ for {set round 1} {$round <= 2} {incr round} {
 set delayed 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
-  set arrival [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    dict set arrival [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
-  }
+  set arrival [register_arrivals]
   set mean_core [mean_clock_arrival core_clk slow]
   set inserted 0
   foreach gate $gates {
