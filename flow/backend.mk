@@ -2,20 +2,28 @@
 
 # Thread counts are pinned because the repair and routing results depend on
 # them. They are hashed with each stage's inputs.
-# The router's first pass peaks near 46 GB at 8 threads as at 14, so it runs
-# alone on a 48 GB machine, with swap as a guard.
+# The router's first pass peaks near 30 GB, so it runs alone on a 48 GB
+# machine, with swap as a guard.
 BACKEND_THREADS := 8
 ROUTE_THREADS   := 14
 backend_openroad = RXFE_BUILD=$(BUILD) RXFE_THREADS=$(1) openroad -no_init -no_splash -threads $(1) -exit
+
+# Router allocator
+# The router runs on jemalloc (Debian's libjemalloc2). Its heap grows through
+# each batch of a pass, and under the C library's allocator it was never given
+# back, so the route held 46 GB at any thread count and went to swap.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+router_openroad = test -f $(JEMALLOC) || { echo "FLOW FAIL: $(JEMALLOC) missing, install libjemalloc2"; exit 1; }; \
+                  LD_PRELOAD=$(JEMALLOC) $(call backend_openroad,$(1))
 
 CTS_INPUTS   := $(BUILD)/4_place.odb flow/cts.tcl flow/rxfe_tree.sdc $(STAGE_TCL)
 CTS_SETTINGS := threads=$(BACKEND_THREADS)
 GRT_INPUTS   := $(BUILD)/5_cts.odb flow/global_route.tcl flow/rxfe_tree.sdc flow/rc_correlation.tcl $(STAGE_TCL)
 GRT_SETTINGS := threads=$(BACKEND_THREADS)
 ROUTE_INPUTS := $(BUILD)/6_1_global_route.odb flow/route.tcl $(STAGE_TCL)
-ROUTE_SETTINGS := threads=$(ROUTE_THREADS)
+ROUTE_SETTINGS := threads=$(ROUTE_THREADS) allocator=jemalloc
 ROUTE_ECO_INPUTS := $(BUILD)/6_route.odb flow/route_eco_extract.tcl flow/route_eco.tcl flow/route_retry.tcl flow/rxfe_tree.sdc flow/rc_correlation.tcl $(STAGE_TCL)
-ROUTE_ECO_SETTINGS := threads=$(ROUTE_THREADS)
+ROUTE_ECO_SETTINGS := threads=$(ROUTE_THREADS) allocator=jemalloc
 # Finishing starts from the timing ECO's database. FINAL_SOURCE=6_route
 # finishes the detailed route as it is, for a pass whose ECO stage did not end.
 FINAL_SOURCE ?= 6_2_route_eco
@@ -55,12 +63,12 @@ $(BUILD)/6_1_global_route.odb: $(HASHES)/grt.sha
 	set -o pipefail; $(call backend_openroad,$(BACKEND_THREADS)) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route.log
 
 $(BUILD)/6_route.odb: $(HASHES)/route.sha
-	set -o pipefail; $(call backend_openroad,$(ROUTE_THREADS)) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+	set -o pipefail; $(call router_openroad,$(ROUTE_THREADS)) flow/route.tcl 2>&1 | tee -a $(BUILD)/route.log
 
 # Timing ECO on the routed database: extraction, repair, then route the changed nets
 $(BUILD)/6_2_route_eco.odb: $(HASHES)/route_eco.sha
 	set -o pipefail; $(call backend_openroad,$(BACKEND_THREADS)) flow/route_eco_extract.tcl 2>&1 | tee $(BUILD)/route_eco_extract.log
-	set -o pipefail; $(call backend_openroad,$(ROUTE_THREADS)) flow/route_eco.tcl 2>&1 | tee $(BUILD)/route_eco.log
+	set -o pipefail; $(call router_openroad,$(ROUTE_THREADS)) flow/route_eco.tcl 2>&1 | tee $(BUILD)/route_eco.log
 
 # Final layout, then timing in both modes
 $(FINAL_FILES) &: $(HASHES)/final.sha
