@@ -391,3 +391,19 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      - 1,119 (router, fourth pass)
      -
+   * - :doc:`pass_9`
+     - the same pass rebuilt from synthesis on a new machine (commit 481d6a3), end of the global-route stage; placement and tree identical to the first build, core tree spread 57.3 ps (slow) and 28.7 ps (fast)
+     - -20.4 (global route)
+     - -277
+     - +12.1
+     - 0
+     -
+     -
+   * - :doc:`pass_9`
+     - router probe on jemalloc, one pass on a plain global route, stopped at 30%: memory 30.2 GB at its highest and 4.7 GB after the first batch, against 46 GB and swap before
+     -
+     -
+     -
+     -
+     -
+     -

@@ -84,3 +84,50 @@ Detailed route
      - 58 min
 
 The violation counts follow the sixth pass's closely, so the fixed tree cells did not make the route harder. The run was stopped in its fifth pass (899 violations at 40% of it), 6 h after it began, because it could not have ended with time left for finishing and sign-off. No ``6_route.odb`` was written, so this pass has no finished database, extracted timing, layout check or sign-off run yet. Finishing and sign-off take about 2 h 30 min after the route, so the route has to start at least that long before the results are needed.
+
+Rebuild on a new machine
+------------------------
+
+The build folder did not survive a change of machine, so the pass was built again from synthesis with the flow of commit 481d6a3, whose tree stage reads the registers' arrivals through one procedure instead of two copies of a loop. Placement (-32.8 ps, TNS -6,386.3 ps, hold -14.0 ps) and the repaired tree (-100.8 ps, TNS -3,633.2 ps, hold -18.0 ps) came out exactly as in the first build. The global-route stage did not. Its first route already differed, by 1,301 um of wire, with the same tree database, thread count and settings, and we have not found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - First build
+     - Rebuild
+   * - first global route, setup WNS and TNS, hold WNS (ps)
+     - -117.9, -24,648 and -11.0 (1,395,970 um)
+     - -117.2, -23,325 and -11.4 (1,397,271 um)
+   * - after the first round's route
+     - -27.6, -492.3 and +8.6 (1,416,859 um)
+     - -15.8, -111.5 and +9.5 (1,414,661 um)
+   * - end of the stage
+     - -12.4, -152.2 and +12.2 (1,454,894 um)
+     - -20.4, -277.3 and +12.1 (1,451,897 um)
+   * - overflow after each route
+     - 0
+     - 0
+   * - core tree at the end, slow and fast spread (ps)
+     - 57.3 and 28.3
+     - 57.3 (369.2 to 426.4) and 28.7
+   * - ring tree at the end, slow and fast spread (ps)
+     - 26.5 and 17.0
+     - 26.2 and 17.0
+   * - worst clock-pin slew, slow (ps)
+     - 48.4
+     - 47.8, none over 80
+
+The stage took 3 h 13 min, against about 2 h 24 min in the first build, partly because a router probe ran beside it for 50 minutes (below).
+
+Router memory
+-------------
+
+In every earlier pass the router's resident memory grew through its first pass to the machine's 47 GB at any thread count, and 9 to 24 GB more went to swap, which doubled the time per pass in the first build of this pass. A probe on a plain global route of the rebuilt tree (6 threads, one pass, stopped at 30% of it) watched the router's memory every 30 seconds with jemalloc (Debian's ``libjemalloc2``) in place of the C library's allocator. Pin access took about 19 minutes and held 1.4 GB. Through the first pass the memory rose by about 1 GB a minute while a batch of workers ran, to 30.2 GB at 20%, and fell to 4.7 GB when the batch ended. It then rose again, to 18.7 GB at 30%. The router keeps each worker's results until its batch ends, so the growth itself is expected, and the C library's allocator never gave that memory back, while jemalloc does. The kit's small example (``gcd``) routed to the same violations, wires and report with jemalloc as without, in 44 s against 60 s. The route stage and the timing ECO's route now run on jemalloc, and ``make route`` fails with a plain message where the library is missing.
+
+Resumable detailed route
+------------------------
+
+The detailed route alone has taken 4 to 6 hours, longer than what is left of a working session after the stages before it. The route stage now writes the router's database after every router pass (``build/rxfe/route_snapshots``, tagged with the stage's input hash) and, when run again, starts from the newest snapshot that reads back whole. A resumed router treats the wires it finds as its starting point and reroutes only what is unrouted in its first three passes, so a resumed route does not repeat an unbroken one exactly, and ``route_summary.txt`` names the snapshot that it started from. On the kit's ``gcd`` example the snapshots left the result unchanged, a route stopped after its second pass resumed from it and ended with no violation, a snapshot cut off in writing was passed over for the one before it, and snapshots of another input hash were removed.
+
+``make route`` started on the rebuilt global route at 19:44 UTC, at 14 threads on jemalloc, and was still running when this record was written.

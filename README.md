@@ -39,7 +39,7 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
-The RTL is frozen at commit 049996a, which carries five repairs found after the sixth pass (R12 to R16 in `doc/design_review.rst`). The ring node keeps its record of unanswered requests through a reset of either domain, so a slot no longer takes the answer of a request sent after the reset. A stop or restart cancels a carrier's work in flight, so a restarted carrier no longer delivers an output of its old run. Both loops of a starting carrier share one start window for epoch loads, so a load reaches both or neither. Every reset is asserted in step with its clock, so a segment commit near a reset is never written from cleared staging words. The shift SDC times `scan_en` as data into every scan flop. Each RTL repair has a bench test that fails on the earlier RTL and passes now (`reset_answers`, `flush`, `epoch_start`, and `epoch_restart` for restarts in mid-stream), or, for the reset assertion, `make reset-check` and its failing case. None of the layout figures in the table comes from this RTL. Its first layout, the eighth pass (commit 1a863a6), ended the global-route stage with 123.1 ps of core tree spread and was not routed in detail (`runs/pass_8.rst`). The tree stage now legalizes the tree before balancing it, delays early gates and holds the tree cells in place (`runs/cts_6.rst`). With it the ninth pass (commit a1c0f25) ended the global-route stage at -12.4 ps of setup (TNS -152 ps) and +12.2 ps of hold, with no overflow and 57.3 ps (slow) and 28.3 ps (fast) of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route was stopped in its fifth router pass (`runs/pass_9.rst`), so the repaired block's timing on extracted wires, and the arrival of `scan_en` at the scan flops on a routed layout, are not measured.
+The RTL is frozen at commit 049996a, which carries five repairs found after the sixth pass (R12 to R16 in `doc/design_review.rst`). The ring node keeps its record of unanswered requests through a reset of either domain, so a slot no longer takes the answer of a request sent after the reset. A stop or restart cancels a carrier's work in flight, so a restarted carrier no longer delivers an output of its old run. Both loops of a starting carrier share one start window for epoch loads, so a load reaches both or neither. Every reset is asserted in step with its clock, so a segment commit near a reset is never written from cleared staging words. The shift SDC times `scan_en` as data into every scan flop. Each RTL repair has a bench test that fails on the earlier RTL and passes now (`reset_answers`, `flush`, `epoch_start`, and `epoch_restart` for restarts in mid-stream), or, for the reset assertion, `make reset-check` and its failing case. None of the layout figures in the table comes from this RTL. Its first layout, the eighth pass (commit 1a863a6), ended the global-route stage with 123.1 ps of core tree spread and was not routed in detail (`runs/pass_8.rst`). The tree stage now legalizes the tree before balancing it, delays early gates and holds the tree cells in place (`runs/cts_6.rst`). With it the ninth pass (commit a1c0f25) ended the global-route stage at -12.4 ps of setup (TNS -152 ps) and +12.2 ps of hold, with no overflow and 57.3 ps (slow) and 28.3 ps (fast) of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route was stopped in its fifth router pass (`runs/pass_9.rst`), so the repaired block's timing on extracted wires, and the arrival of `scan_en` at the scan flops on a routed layout, are not measured. The pass was then built again from synthesis on a new machine (commit 481d6a3). Placement and the repaired tree came out identical to the first build, while the global-route stage differed from its first route on and ended at -20.4 ps of setup (TNS -277 ps) and +12.1 ps of hold, with no overflow and 57.3 ps (slow) and 28.7 ps (fast) of core tree spread. The router now runs on jemalloc, which gives back the memory of each batch of workers, and it writes a snapshot after every router pass, so that a stopped route resumes from its last pass instead of starting again. The detailed route of the rebuilt pass had not ended at this landing.
 
 The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) was the routed database before the sixth. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree was built by the tree stage with gate clones, and the global-route stage of commit beab3bb on it ended at -211.8 ps, because each route after a repair took back 140 to 250 ps of what the repair had gained, and weak cells drove nets that had grown since the stage's only electrical repair (`runs/pass_5.rst`). Its detailed route was stopped after 15 minutes, since timing was not nearly met.
 
@@ -49,7 +49,7 @@ The clock tree was the next cause. On the fourth pass's routed tree the 162.1 ps
 
 The kit-update ECO has run to its end on the fourth pass's database (`runs/eco_3.rst`, `runs/eco_4.rst`). It replaced every banned instance (1,638 AOI/OAI cells with a three-input group, 32,107 SLVT cells below x1), its detailed route from the guides of every net ended with no violation, and its own check, its failing cases and its views (`make eco-views`) ran on the result. Its sign-off run (`SIGNOFF FAIL`, 25 groups passed) reads -505.1 ps of setup and -16.6 ps of hold on the raised wires, since the database that it starts from is not closed, and its RTL comparison fails because the fourth pass's database predates the resampler's split sums in this checkout's RTL. The ECO's scan shift was not run, because the fourth pass's chain list is no longer in the build folder. A first attempt of the same route ended clean but lost its database, because the retry procedure passed the router's report path to OpenROAD's `tee` unsubstituted and then found no report. The procedure now builds that command as a list.
 
-`.ci/run` on a clean clone of commit a1c0f25, with an empty HOME, ended `ci: 13 passed, 0 failed` in 24.7 minutes, with the ninth pass's global-route stage running beside it.
+`.ci/run` on a clean clone of commit a1c0f25, with an empty HOME, ended `ci: 13 passed, 0 failed` in 24.7 minutes, with the ninth pass's global-route stage running beside it. Since then the tree stage, the route stage and its make rules changed, none of which CI runs, and `make -n ci` parses on a clean clone with them.
 
 RTL freeze was first declared at commit 9e3725b and moved to commit 049996a with the five repairs (see the specification, RTL freeze). The sixth pass was built from the RTL before the repairs, and the fourth pass from the RTL before the split delay sum.
 
@@ -74,19 +74,19 @@ Closed:
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
-- Layout of the repaired RTL: the ninth pass ended the global-route stage at -12.4 ps of setup and +12.2 ps of hold with no overflow, and 57.3 ps and 28.3 ps of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route followed the sixth pass's violation counts (56,594, 13,606, 11,142 and 1,119 after the first four router passes) at about twice the time per pass, and was stopped in its fifth pass, so it has no finished database and no sign-off in either mode, and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
+- Layout of the repaired RTL: the ninth pass ended the global-route stage at -12.4 ps of setup and +12.2 ps of hold with no overflow, and 57.3 ps and 28.3 ps of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route followed the sixth pass's violation counts (56,594, 13,606, 11,142 and 1,119 after the first four router passes) at about twice the time per pass, and was stopped in its fifth pass. Rebuilt on a new machine, the pass ended the global-route stage at -20.4 ps and +12.1 ps, and its detailed route had not ended at this landing. So the repaired RTL has no finished database and no sign-off in either mode, and the last finished layout is still the sixth pass's (commit 0b6a8cb), and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
 - Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the lane leaves unconnected, so synthesis removes it. The RTL is frozen, so the flag stays until the next RTL change, and the halfband description says so.
 - Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`). The stage's change that extracts in a session of its own and takes off the wires of nets that touch a pin away from its access points has not run on a routed block, and a trial that padded the cells of crowded bins crashed the detailed placer (`runs/pass_7.rst`).
 - Clock tree: 67.5 ps of skew at the slow corner on the sixth pass's routed tree, against the specification's 60 ps (our layout check). Where the fourth pass's spread came from is in `runs/cts_4.rst`, the tree stage with gate clones that followed in `runs/cts_5.rst`, and the legalized and fixed tree of the ninth pass, which reads 57.3 ps at the end of its global-route stage but has not been measured on a routed layout, in `runs/cts_6.rst`.
 - Electrical: 9 pins over the slew limit at the slow corner on the sixth pass, up to 371.5 ps against 320 ps.
-- Detailed routing peaks at 47.8 GB resident with 9 to 23 GB more in swap at 14 threads on this 48 GB machine, so it runs alone with a swap file as a guard. It took 1 h 45 min to 2 h 15 min on the fourth pass and 4 h on the sixth, whose last passes worked on the crowded strip above the centre transit fence. On the ninth pass, with about 24 GB in swap, its first three passes took 4 h 34 min, twice the sixth pass's, so the detailed route alone can take six hours or more, and finishing and sign-off need about 2 h 30 min after it.
+- Detailed routing time: 1 h 45 min to 2 h 15 min on the fourth pass, 4 h on the sixth, and over 6 h on the first build of the ninth, whose router held 47.7 GB with about 24 GB in swap. Under the C library's allocator the router never gave back the memory of its batches of workers. On jemalloc a probe of the first router pass (6 threads) peaked at 30.2 GB and fell to 4.7 GB at the end of a batch (`runs/pass_9.rst`), but no full route has run on it yet. Finishing and sign-off need about 2 h 30 min after the route. A route stopped at the end of a session resumes from its last snapshot, which holds only while the build folder survives.
 - Kit-update ECO: run on the fourth pass's database, which is not closed, so its sign-off carries the block's misses (setup -505.1 ps and hold -16.6 ps on the raised wires, port skew and clock slew, the layout check's tree bars) and an RTL comparison against a newer RTL (`runs/eco_4.rst`). The ECO's scan shift was not run, for want of that pass's chain list. The ECO on a closed database, and its record with `--record` from `make signoff`, wait for closure.
 - Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
 
 ## Tools
 
-The project needs the installed tools of this machine kind: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys (read_slang built in), Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/rxfe.toml` signs the design off.
+The project needs the installed tools of this machine kind: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys (read_slang built in), Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, jemalloc (Debian's `libjemalloc2`, which the detailed router runs on), and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/rxfe.toml` signs the design off.
 
 ## Use
 
