@@ -130,4 +130,4 @@ Resumable detailed route
 
 The detailed route alone has taken 4 to 6 hours, longer than what is left of a working session after the stages before it. The route stage now writes the router's database after every router pass (``build/rxfe/route_snapshots``, tagged with the stage's input hash) and, when run again, starts from the newest snapshot that reads back whole. A resumed router treats the wires it finds as its starting point and reroutes only what is unrouted in its first three passes, so a resumed route does not repeat an unbroken one exactly, and ``route_summary.txt`` names the snapshot that it started from. On the kit's ``gcd`` example the snapshots left the result unchanged, a route stopped after its second pass resumed from it and ended with no violation, a snapshot cut off in writing was passed over for the one before it, and snapshots of another input hash were removed.
 
-``make route`` started on the rebuilt global route at 19:44 UTC, at 14 threads on jemalloc, and was still running when this record was written.
+``make route`` started on the rebuilt global route at 19:44 UTC, at 14 threads on jemalloc. Pin access took 7 min 23 s. The first router pass reached 80% after 39 minutes (12,693 violations at 30%, 32,891 at 80%), against 73 minutes for the whole pass in the first build, and the memory rose and fell with each batch, to 42.3 GB at its highest, with nothing in swap. The route was still in its first pass when this record was written, so no snapshot existed yet.
