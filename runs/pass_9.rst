@@ -130,4 +130,9 @@ Resumable detailed route
 
 The detailed route alone has taken 4 to 6 hours, longer than what is left of a working session after the stages before it. The route stage now writes the router's database after every router pass (``build/rxfe/route_snapshots``, tagged with the stage's input hash) and, when run again, starts from the newest snapshot that reads back whole. A resumed router treats the wires it finds as its starting point and reroutes only what is unrouted in its first three passes, so a resumed route does not repeat an unbroken one exactly, and ``route_summary.txt`` names the snapshot that it started from. On the kit's ``gcd`` example the snapshots left the result unchanged, a route stopped after its second pass resumed from it and ended with no violation, a snapshot cut off in writing was passed over for the one before it, and snapshots of another input hash were removed.
 
-``make route`` started on the rebuilt global route at 19:44 UTC, at 14 threads on jemalloc. Pin access took 7 min 23 s. The first router pass reached 80% after 39 minutes (12,693 violations at 30%, 32,891 at 80%), against 73 minutes for the whole pass in the first build, and the memory rose and fell with each batch, to 42.3 GB at its highest, with nothing in swap. The route was still in its first pass when this record was written, so no snapshot existed yet.
+``make route`` started on the rebuilt global route at 19:44 UTC, at 14 threads on jemalloc. Pin access took 7 min 23 s. The first router pass reached 80% after 39 minutes (12,693 violations at 30%, 32,891 at 80%), against 73 minutes for the whole pass in the first build, and the memory rose and fell with each batch, to 42.3 GB at its highest, with nothing in swap. The first pass ended at 20:51 with 56,722 violations (1 h 7 min with pin access, against 1 h 13 min in the first build), and the second at 22:15 with 13,873 (1 h 24 min, against 1 h 56 min). The router held at most 45.9 GB resident, with nothing in swap. Both passes left a snapshot, and the first one read back whole in a session of its own (182,703 of 183,057 nets with wires). The session ended in the third pass.
+
+Third build
+-----------
+
+The machine was replaced again before the route could resume, and the build folder and its snapshots went with it. The pass is being built a third time from synthesis with the flow of commit 091c443, whose stages up to the global route are those of the rebuild. Placement (-32.8 ps, TNS -6,386.3 ps, hold -14.0 ps) and the repaired tree (-100.8 ps, TNS -3,633.2 ps, hold -18.0 ps) came out as in both earlier builds. The first global route of the stage gave 1,395,970 um of wire and -117.9 ps (TNS -24,647.7 ps) and -11.0 ps of hold, which is the first build's route to the micron and the picosecond, and not the rebuild's (1,397,271 um). A second session ran the stage's first route on the same tree database beside it, at the same 8 threads, and gave the same wire length and timing. So the route repeats at a fixed thread count, and the rebuild's different route is still not explained.
