@@ -407,3 +407,19 @@ Every run that decided something, in order. Timing is at the slow corner (setup)
      -
      -
      -
+   * - :doc:`pass_9`
+     - the rebuilt pass's detailed route on jemalloc, 14 threads: 56,722 violations after the first router pass and 13,873 after the second, 45.9 GB at most, no swap; ended with the session in the third pass, and its snapshots were lost with the machine
+     -
+     -
+     -
+     -
+     - 13,873 (router, second pass)
+     -
+   * - :doc:`pass_9`
+     - third build from synthesis (commit 091c443), end of the global-route stage; placement, tree, every route and the end figures repeat the first build exactly
+     - -12.4 (global route)
+     - -152
+     - +12.2
+     - 0
+     -
+     -

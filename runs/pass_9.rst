@@ -136,3 +136,7 @@ Third build
 -----------
 
 The machine was replaced again before the route could resume, and the build folder and its snapshots went with it. The pass is being built a third time from synthesis with the flow of commit 091c443, whose stages up to the global route are those of the rebuild. Placement (-32.8 ps, TNS -6,386.3 ps, hold -14.0 ps) and the repaired tree (-100.8 ps, TNS -3,633.2 ps, hold -18.0 ps) came out as in both earlier builds. The first global route of the stage gave 1,395,970 um of wire and -117.9 ps (TNS -24,647.7 ps) and -11.0 ps of hold, which is the first build's route to the micron and the picosecond, and not the rebuild's (1,397,271 um). A second session ran the stage's first route on the same tree database beside it, at the same 8 threads, and gave the same wire length and timing. So the route repeats at a fixed thread count, and the rebuild's different route is still not explained.
+
+The rest of the stage then repeated the first build as well. The first round's route read -27.6 ps (TNS -492.3 ps) and +8.6 ps of hold on 1,416,859 um, and the stage ended at -12.4 ps (TNS -152.2 ps) and +12.2 ps of hold on 1,454,894 um, with no overflow, 57.3 ps (slow) and 28.3 ps (fast) of core tree spread, 26.5 ps and 17.0 ps on the ring tree and 48.4 ps of worst clock-pin slew. Its twenty worst endpoints are the first build's, led by ``lane0.halfband.g_history[3].history.memory/wdata_in[17]``. The stage took 3 h 14 min at 8 threads (07:52 to 11:06 UTC), as long as in the rebuild, so the rebuild's time was not the router probe's doing and this machine is slower than the first build's.
+
+``make route`` started from this global route at 11:06 UTC, at 14 threads on jemalloc.

@@ -39,7 +39,7 @@ The block's figures come from the sixth layout pass, routed in detail and finish
 
 The design is not signed off. Each open item stands with its figure in `signoff/pending`.
 
-The RTL is frozen at commit 049996a, which carries five repairs found after the sixth pass (R12 to R16 in `doc/design_review.rst`). The ring node keeps its record of unanswered requests through a reset of either domain, so a slot no longer takes the answer of a request sent after the reset. A stop or restart cancels a carrier's work in flight, so a restarted carrier no longer delivers an output of its old run. Both loops of a starting carrier share one start window for epoch loads, so a load reaches both or neither. Every reset is asserted in step with its clock, so a segment commit near a reset is never written from cleared staging words. The shift SDC times `scan_en` as data into every scan flop. Each RTL repair has a bench test that fails on the earlier RTL and passes now (`reset_answers`, `flush`, `epoch_start`, and `epoch_restart` for restarts in mid-stream), or, for the reset assertion, `make reset-check` and its failing case. None of the layout figures in the table comes from this RTL. Its first layout, the eighth pass (commit 1a863a6), ended the global-route stage with 123.1 ps of core tree spread and was not routed in detail (`runs/pass_8.rst`). The tree stage now legalizes the tree before balancing it, delays early gates and holds the tree cells in place (`runs/cts_6.rst`). With it the ninth pass (commit a1c0f25) ended the global-route stage at -12.4 ps of setup (TNS -152 ps) and +12.2 ps of hold, with no overflow and 57.3 ps (slow) and 28.3 ps (fast) of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route was stopped in its fifth router pass (`runs/pass_9.rst`), so the repaired block's timing on extracted wires, and the arrival of `scan_en` at the scan flops on a routed layout, are not measured. The pass was then built again from synthesis on a new machine (commit 481d6a3). Placement and the repaired tree came out identical to the first build, while the global-route stage differed from its first route on and ended at -20.4 ps of setup (TNS -277 ps) and +12.1 ps of hold, with no overflow and 57.3 ps (slow) and 28.7 ps (fast) of core tree spread. The router now runs on jemalloc, which gives back the memory of each batch of workers, and it writes a snapshot after every router pass, so that a stopped route resumes from its last pass instead of starting again. The detailed route of the rebuilt pass held at most 42.3 GB with nothing in swap, and had not ended its first router pass at this landing.
+The RTL is frozen at commit 049996a, which carries five repairs found after the sixth pass (R12 to R16 in `doc/design_review.rst`). The ring node keeps its record of unanswered requests through a reset of either domain, so a slot no longer takes the answer of a request sent after the reset. A stop or restart cancels a carrier's work in flight, so a restarted carrier no longer delivers an output of its old run. Both loops of a starting carrier share one start window for epoch loads, so a load reaches both or neither. Every reset is asserted in step with its clock, so a segment commit near a reset is never written from cleared staging words. The shift SDC times `scan_en` as data into every scan flop. Each RTL repair has a bench test that fails on the earlier RTL and passes now (`reset_answers`, `flush`, `epoch_start`, and `epoch_restart` for restarts in mid-stream), or, for the reset assertion, `make reset-check` and its failing case. None of the layout figures in the table comes from this RTL. Its first layout, the eighth pass (commit 1a863a6), ended the global-route stage with 123.1 ps of core tree spread and was not routed in detail (`runs/pass_8.rst`). The tree stage now legalizes the tree before balancing it, delays early gates and holds the tree cells in place (`runs/cts_6.rst`). With it the ninth pass (commit a1c0f25) ended the global-route stage at -12.4 ps of setup (TNS -152 ps) and +12.2 ps of hold, with no overflow and 57.3 ps (slow) and 28.3 ps (fast) of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route was stopped in its fifth router pass (`runs/pass_9.rst`), so the repaired block's timing on extracted wires, and the arrival of `scan_en` at the scan flops on a routed layout, are not measured. The build folder does not survive a change of machine, so the pass was built twice more from synthesis (commits 481d6a3 and 091c443). Placement and the repaired tree came out identical each time. The second build's global-route stage differed from its first route on and ended at -20.4 ps of setup (TNS -277 ps), and the third repeated the first build exactly, to -12.4 ps and +12.2 ps. The router now runs on jemalloc, which gives back the memory of each batch of workers, and it writes a snapshot after every router pass, so that a stopped route resumes from its last pass instead of starting again. The second build's route held at most 45.9 GB with nothing in swap and left 13,873 violations after its second router pass when its session ended. The third build's route started at 11:06 UTC on 2027-01-01 and had not ended its first router pass at this landing. From synthesis to the start of the detailed route takes 4 h 43 min on this machine, 3 h 14 min of it in the global-route stage.
 
 The fourth pass (`runs/pass_4.rst`, `runs/signoff_3.rst`) was the routed database before the sixth. Its global-route stage ended at -373.5 ps after repair, and the sign-off run measured -384.2 ps. The cause read from its databases is the resampler's logic in the 14 um strip between the centre transit fence and the two FIFO macros, where global route took a 15.8 um net 119 um round by the north edge, on top of a deep carry chain. The RTL and flow at the head of `main` answer both: the resampler's delay sum is split over the slot and update edges (the specification, RTL freeze), and global placement is routability driven. With them the fifth pass read -31.3 ps at placement and -220.0 ps at its first global route, against -130.6 and -389.1 ps (`runs/pass_5.rst`). That pass has not been through the global-route stage's repair, a detailed route or sign-off. Its placement was built again with the flow at the head of `main`, which ends every scan chain on ungated flops, and it read the same -31.3 ps. Its tree was built by the tree stage with gate clones, and the global-route stage of commit beab3bb on it ended at -211.8 ps, because each route after a repair took back 140 to 250 ps of what the repair had gained, and weak cells drove nets that had grown since the stage's only electrical repair (`runs/pass_5.rst`). Its detailed route was stopped after 15 minutes, since timing was not nearly met.
 
@@ -74,13 +74,13 @@ Closed:
 - kit-update ECO run to its end on the fourth pass's database: no banned instance left, macros and transit stages in place, detailed route with no violation, and its hand-off views (`make eco-views`), each from `runs/eco_4.rst`
 
 Open:
-- Layout of the repaired RTL: the ninth pass ended the global-route stage at -12.4 ps of setup and +12.2 ps of hold with no overflow, and 57.3 ps and 28.3 ps of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route followed the sixth pass's violation counts (56,594, 13,606, 11,142 and 1,119 after the first four router passes) at about twice the time per pass, and was stopped in its fifth pass. Rebuilt on a new machine, the pass ended the global-route stage at -20.4 ps and +12.1 ps, and its detailed route had not ended at this landing. So the repaired RTL has no finished database and no sign-off in either mode, and the last finished layout is still the sixth pass's (commit 0b6a8cb), and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
+- Layout of the repaired RTL: the ninth pass ended the global-route stage at -12.4 ps of setup and +12.2 ps of hold with no overflow, and 57.3 ps and 28.3 ps of core tree spread, on global-route parasitics (`runs/pass_9.rst`). Its detailed route followed the sixth pass's violation counts (56,594, 13,606, 11,142 and 1,119 after the first four router passes) at about twice the time per pass, and was stopped in its fifth pass. Built twice more on new machines, it ended the global-route stage at -20.4 ps and then again at the first build's -12.4 ps, and neither detailed route has ended. The second stopped after two router passes with its session, and the third was in its first pass at this landing. So the repaired RTL has no finished database and no sign-off in either mode, and the last finished layout is still the sixth pass's (commit 0b6a8cb), and `scan_en`'s arrival at the scan flops in the shift mode has been read only on the eighth pass's placed database (+4,111.5 ps setup, +45.0 ps hold, `doc/integration.rst`).
 - Size: 141,061 logic cells at synthesis of the frozen RTL against the locked 75,000 (1.5 times the planned 50,000 cells), because the multipliers and their adders, built from plain gates for speed, make up most of the logic (`signoff/pending`, the specification's Floorplan section).
 - The HB2 unit still makes its `hb_first` flag, which the lane leaves unconnected, so synthesis removes it. The RTL is frozen, so the flag stays until the next RTL change, and the halfband description says so.
 - Setup: -43.6 ps at 140 endpoints of the two resamplers on the sixth pass's sign-off run, in the strip between the centre transit fence and the FIFO macros; hold passes at +5.2 ps. The timing ECO on extracted wires (`make route-eco`) repairs to -7.6 ps on its estimates, and its route has not ended on the full block. The router lost a scan flop's pin (DRT-1231) in its third pass in both attempts, and again in a trial without the neighbours' rip-up, which had a quarter of the violations after two passes (`runs/pass_6.rst`). The stage's change that extracts in a session of its own and takes off the wires of nets that touch a pin away from its access points has not run on a routed block, and a trial that padded the cells of crowded bins crashed the detailed placer (`runs/pass_7.rst`).
 - Clock tree: 67.5 ps of skew at the slow corner on the sixth pass's routed tree, against the specification's 60 ps (our layout check). Where the fourth pass's spread came from is in `runs/cts_4.rst`, the tree stage with gate clones that followed in `runs/cts_5.rst`, and the legalized and fixed tree of the ninth pass, which reads 57.3 ps at the end of its global-route stage but has not been measured on a routed layout, in `runs/cts_6.rst`.
 - Electrical: 9 pins over the slew limit at the slow corner on the sixth pass, up to 371.5 ps against 320 ps.
-- Detailed routing time: 1 h 45 min to 2 h 15 min on the fourth pass, 4 h on the sixth, and over 6 h on the first build of the ninth, whose router held 47.7 GB with about 24 GB in swap. Under the C library's allocator the router never gave back the memory of its batches of workers. On jemalloc a probe of the first router pass (6 threads) peaked at 30.2 GB and fell to 4.7 GB at the end of a batch, and the rebuilt ninth pass's route at 14 threads held at most 42.3 GB through 80% of its first pass with nothing in swap (`runs/pass_9.rst`), but no full route has ended on it yet. Finishing and sign-off need about 2 h 30 min after the route. A route stopped at the end of a session resumes from its last snapshot, which holds only while the build folder survives.
+- Detailed routing time: 1 h 45 min to 2 h 15 min on the fourth pass, 4 h on the sixth, and over 6 h on the first build of the ninth, whose router held 47.7 GB with about 24 GB in swap. Under the C library's allocator the router never gave back the memory of its batches of workers. On jemalloc a probe of the first router pass (6 threads) peaked at 30.2 GB and fell to 4.7 GB at the end of a batch, and the rebuilt ninth pass's route at 14 threads held at most 45.9 GB through two router passes (1 h 7 min and 1 h 24 min) with nothing in swap (`runs/pass_9.rst`), but no full route has ended on it yet. Finishing and sign-off need about 2 h 30 min after the route, and the stages before it 4 h 43 min, so a build from synthesis to sign-off, with a route of about five hours, takes about 12 hours. A route stopped at the end of a session resumes from its last snapshot, which holds only while the build folder survives.
 - Kit-update ECO: run on the fourth pass's database, which is not closed, so its sign-off carries the block's misses (setup -505.1 ps and hold -16.6 ps on the raised wires, port skew and clock slew, the layout check's tree bars) and an RTL comparison against a newer RTL (`runs/eco_4.rst`). The ECO's scan shift was not run, for want of that pass's chain list. The ECO on a closed database, and its record with `--record` from `make signoff`, wait for closure.
 - Mutants that survive: four of sign-off's draw. Two are proved equivalent at their unit's ports (an HB2 product-job bit and the HB2 fill update), one only in functional mode (the HB2 output-job load condition), and the elastic FIFO's same-edge arrival term is undecided, since the halfband latency never exercises it. Each has its reason and the commands run in `doc/verification.rst`.
 
