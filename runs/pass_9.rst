@@ -139,4 +139,4 @@ The machine was replaced again before the route could resume, and the build fold
 
 The rest of the stage then repeated the first build as well. The first round's route read -27.6 ps (TNS -492.3 ps) and +8.6 ps of hold on 1,416,859 um, and the stage ended at -12.4 ps (TNS -152.2 ps) and +12.2 ps of hold on 1,454,894 um, with no overflow, 57.3 ps (slow) and 28.3 ps (fast) of core tree spread, 26.5 ps and 17.0 ps on the ring tree and 48.4 ps of worst clock-pin slew. Its twenty worst endpoints are the first build's, led by ``lane0.halfband.g_history[3].history.memory/wdata_in[17]``. The stage took 3 h 14 min at 8 threads (07:52 to 11:06 UTC), as long as in the rebuild, so the rebuild's time was not the router probe's doing and this machine is slower than the first build's.
 
-``make route`` started from this global route at 11:06 UTC, at 14 threads on jemalloc.
+``make route`` started from this global route at 11:06 UTC, at 14 threads on jemalloc. Pin access took 9 min 38 s, against 7 min 23 s in the rebuild, and the first router pass reached 80% at 12:12 UTC, 54 minutes in (12,663 violations at 30% and 33,045 at 80%), with at most 42 GB of the machine's memory in use and nothing in swap. The route was still in its first pass when this record was written, so no snapshot existed yet.
